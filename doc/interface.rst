@@ -128,8 +128,8 @@ low, no ring credit is returned, and ``reg_ack`` stays low. An access offered
 in the first cycle after the release waits and completes normally.
 
 ``fabric_rst_n`` is asserted on every cluster of the ring together. The pins
-of two neighbouring clusters must be released within 8 ``clk`` cycles of each
-other. Each stop returns its four input credits 24 cycles after its own
+of two neighbouring clusters must be asserted, and released, within 8 ``clk``
+cycles of each other. Each stop returns its four input credits 24 cycles after its own
 reset ends, so a credit is never sent to a stop that is still in reset.
 
 4 Token ring
@@ -335,7 +335,7 @@ handler that runs meanwhile may see either word.
 7.1 Handlers
 ------------
 
-A tile runs up to eight handlers at once, one per thread context. A handler
+A tile runs one handler per thread context, up to ``NUM_CONTEXTS`` (8) at once. A handler
 starts when the tile dispatches a message to a free context. Its registers
 ``a0`` to ``a4`` (``x10`` to ``x14``) then hold the following.
 

@@ -1,0 +1,184 @@
+=====================================
+ Nisswa-GPC cluster: design review
+=====================================
+
+Before design work, the plan of the cluster was reviewed against the
+requirements by reviewers who had no part in it. They worked concrete cases
+through the plan and reported only faults that they could show with a failing
+case. Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors
+and mode changes, and B1 to B5 the budgets. A second review of the fixed plan
+found R1 to R4. Every finding is listed below with its fix, or the reason for
+none, and the test or run that covers it. Sections refer to *Nisswa-GPC
+cluster: specification*, and those marked as the interface's to *Nisswa-GPC
+cluster: interface*. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - Two plain messages for one vertex reach the queue head. The second is
+       dispatched while the first context is still loading, both handlers
+       read the old value, and one update is lost.
+     - High
+     - The owner is recorded at the dispatch decision and compared with every
+       loading or running context (section 2.6).
+     - ``ownership`` (back-to-back plain messages to one vertex), Murphi
+       message-path model
+   * - O2
+     - With the buffer full, an add in the match stage hits the slot that the
+       update stage is evicting for another vertex, so the add lands on the
+       wrong vertex. With the queue nearly empty, a slot updated in a cycle
+       also drains in that cycle with its old value.
+     - High
+     - The slot being evicted is a miss for the match stage, and no hit slot
+       is drained or evicted (section 2.4).
+     - ``combine`` with a full buffer and with an empty queue, Murphi
+       message-path model
+   * - O3
+     - Under a saturated ring a stop always has a flit to forward, so its
+       tile never injects. The handlers replay ``send``, the queue fills,
+       and flits for the tile circulate until no stop has two credits.
+     - High
+     - Eight-cycle injection rule, the bound on messages in flight (now as
+       R1), and counters of refused ejections and starved injections with a
+       congestion bit (sections 3.1, 3.2). No hardware removes the need for
+       the bound, because the requirements provide no spill path.
+     - Murphi ring model with handler sends (no deadlock under the bound, and the
+       counterexample without it kept as a test of the congestion status),
+       ``ring`` (every stop injects under saturation)
+   * - O4
+     - A full-buffer miss evicts an entry in the cycle in which a plain
+       message needs the queue's one write port, so alternating streams are
+       accepted at 2 messages in 3 cycles.
+     - Medium
+     - Plain messages pass the match and update stages, and every queue
+       write leaves from the update stage (section 2.4).
+     - ``workload`` (``accept_rate`` with alternating full-buffer misses
+       and plain messages)
+   * - O5
+     - A min message with argument A and value 10, then one with argument B
+       and value 3, left value 3 with argument A, a wrong parent pointer.
+     - Medium
+     - Min and max keep the winner's argument with its value, and add keeps
+       the first argument (section 2.4).
+     - ``combine`` with checked arguments, reference model
+   * - L1
+     - Handlers that answer each message with two reach the deadlock of O3.
+       A cluster held in ``rst_n`` refused ejection and kept forwarding, so
+       flits for it filled the chip's ring in about 1,300 cycles.
+     - High
+     - As O3, and a stop drops and counts the flits for its tile while the
+       tile is in reset (section 3.1, rule 8).
+     - Murphi ring model, ``reset_core`` (``rst_n`` held under ring traffic for the
+       cluster, ring movement and drop count checked)
+   * - L2
+     - A message allocates slot 0, the next one hits it in the update stage,
+       and slot 0 drains in the same cycle with the value before the merge.
+     - High
+     - As O2.
+     - As O2
+   * - L3
+     - A link write burst to a vertex owned by a running handler is
+       overwritten by the handler's later ``vst``.
+     - High
+     - As O1, and a link access to an owned vertex waits until the owner is
+       released (section 2.7).
+     - ``link`` (write to an owned vertex)
+   * - L4
+     - ``rst_n`` cuts a 100-word write burst after word 40, and word 41 is
+       decoded as a header.
+     - High
+     - The link framing is reset only by ``fabric_rst_n``. During ``rst_n``
+       ``net_in_ready`` is low, the packet resumes afterwards, and tile
+       accesses cut by the reset are issued again (section 3.3).
+     - ``reset_core`` (``rst_n`` at each word of each packet type)
+   * - L5
+     - Cluster B leaves the ring reset two cycles after A. A sends on its
+       four initial credits, B drops the flit, and the link keeps three
+       credits until the next reset.
+     - High
+     - Credit counters reset to zero, and each stop returns its four credits
+       after its own reset has ended (section 3.1, rule 7).
+     - ``reset_fabric`` (release with skew against the testbench's neighbour
+       links), Murphi ring model with resets
+   * - B1
+     - The SRAM clock had no budget. Clocked with the tile pins, the SRAM
+       outputs miss hold at the tile by about 60 ps on 2,048 bits. Clocked
+       with the tile's flops, the SRAMs' 50 ps input hold fails at FF on
+       2,464 pins. Either padding costs 9 to 13% of the top's cell area
+       against the 7% limit.
+     - High
+     - SRAM clock pins 120 ps before the mean tile flop on a delayed tap,
+       and the remaining padding inside the tile (section 7.2).
+     - Flat timing of the cluster at SS and FF, hold-buffer area script
+   * - B2
+     - The spine carries 96 mW of SRAM power in 500 x 100 um. Figures seen
+       on this kit scale to a drop of 1.7 to 2.5% with pad-sized feeds, and
+       3.5 to 5.1% with one point per bump, against the cluster's share of
+       1.6%.
+     - High
+     - The split is now 0.4% for the tile and 2.0% for the cluster (2.4% at
+       peak, 3% at 1.25 times peak). Bumps are fed as pad-sized areas, with
+       denser straps over the spine (section 9.2).
+     - Sign-off drop check at both levels, IR map
+   * - B3
+     - The kit's regfile Liberty draws about 6 mW at 1.1 GHz by itself, and
+       sign-off adds the 3 mW per macro to it instead of replacing it.
+     - Medium
+     - The build derives power-free Liberty copies of both memories, and
+       sign-off adds 3 mW to each instance. The IR map is marked as an
+       estimate (section 9.1).
+     - Sign-off power report, showing 3 mW on each memory
+   * - B4
+     - The sign-off cell limits are twice the estimated sizes, so a size of
+       three times the estimate would pass.
+     - Medium
+     - None. The planned sizes are estimates that synthesis settings alone
+       move by half. ``NUM_CONTEXTS`` is set at first synthesis to bring the
+       tile to about 36,000 cells (section 11).
+     - Cell counts in the run records at each synthesis
+   * - B5
+     - The sign-off limits hold no goals on clock insertion, skew or
+       utilization.
+     - Medium
+     - None in the limits. Sign-off counts latency and skew over one level's
+       registers and utilization over the bounding box, so it cannot measure
+       the requirements' figures across the hierarchy. The project's own
+       scripts measure them, and a full sign-off run fails where one is over.
+     - Insertion, skew and utilization scripts in every full run
+   * - R1
+     - The bound of 272 left out accepted messages. A tile full of plain
+       messages whose handlers all send hangs with far fewer than 272
+       unaccepted.
+     - High
+     - A bound of 240 on messages sent to a tile and not yet dispatched,
+       accepted ones included, below the accept limit of 248 (section 3.2, and
+       the interface's section 4.4).
+     - Murphi ring model, ``ring``
+   * - R2
+     - Nothing gave the cluster number after a core reset.
+     - High
+     - The static input ``cluster_id`` (the interface's section 2.1).
+     - ``reset_core`` with a non-zero cluster number
+   * - R3
+     - Credits are lost when neighbouring clusters leave fabric reset in
+       different cycles.
+     - High
+     - Neighbours are released within 8 cycles of each other, and each stop
+       returns its credits 24 cycles after its own reset (section 3.1, rule
+       7, and the interface's section 3.2).
+     - ``reset_fabric`` with skew, Murphi ring model
+   * - R4
+     - A link read that outlives a fabric reset answers the next read with
+       old data.
+     - Medium
+     - Outstanding tile accesses are counted in the ``rst_n`` domain, their
+       replies are discarded after a fabric reset, and ``net_in_ready``
+       stays low until none is outstanding (section 3.3).
+     - ``reset_fabric``
