@@ -1,0 +1,7 @@
+# ------------------------------------------------------------------------------
+# sim.mk : how make calls the simulator
+# ------------------------------------------------------------------------------
+
+# simulation: $(SIM) [--cells] [--dump FILE] [--seed N] TOP FILELIST [+PLUSARGS]
+SIM          = tools/simulate
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
