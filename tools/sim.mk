@@ -2,6 +2,6 @@
 # sim.mk : how make calls the simulator
 # ------------------------------------------------------------------------------
 
-# simulation: $(SIM) [--cells] [--dump FILE] [--seed N] TOP FILELIST [+PLUSARGS]
+# simulation: $(SIM) [--cells] [--seed N] TOP[,TOP] FILELIST [+PLUSARGS]
 SIM          = tools/simulate
 SIM_VERSION := $(shell poppy --version 2>/dev/null)

@@ -14,3 +14,4 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 # place and route: $(PNR) SCRIPT, with OpenROAD commands only in SCRIPT
 PNR            = laypnr -exit -no_splash -threads $(THREADS)
 PNR_VERSION   := $(shell laypnr --version 2>/dev/null)
+include tools/sim.mk
