@@ -1,0 +1,138 @@
+# ------------------------------------------------------------------------------
+# cluster.mk : cluster stages from synthesis to placement
+# ------------------------------------------------------------------------------
+# A stage is redone when the content of its inputs or settings changes: each
+# stage has a sum file of their hashes, rewritten only when they differ.
+
+ifndef SYNTH
+include tools/tools.mk
+endif
+
+FLOW_HOME       ?= /opt/orfs/flow
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_SDC     ?= /opt/signoff/sdc.tcl
+
+CLUSTER_TOP     := gpc_cluster
+CLUSTER_DIR     := build/cluster
+CLUSTER_SDC     := constraints/gpc_cluster.sdc
+CLUSTER_VT      := LVT RVT SLVT
+
+# ------------------------------------------------------------------------------
+# Tile views
+# ------------------------------------------------------------------------------
+# The tile is a hardened block here. The cluster reads these views of the
+# placed and routed tile from TILE_VIEWS:
+#   gpc_tile.lef      abstract with every layer from M1 to M6 blocked over the
+#                     tile (write_abstract_lef -bloat_occupied_layers), supply
+#                     pins on M6 and all signal pins on the south edge; the
+#                     pins of the vs and mq groups on M5 only, since the SRAM
+#                     row abuts that edge and blocks M1 to M4 below it
+#   gpc_tile_SS.lib   timing views at SS, TT and FF, each written in a session
+#   gpc_tile_TT.lib   of its own with one corner loaded, from the tile SDC with
+#   gpc_tile_FF.lib   SDC_DRIVERS=0, after the tile's clock tree
+#   gpc_tile.v        netlist, for flat timing and sign-off of the hierarchy
+#   gpc_tile.gds      layout, for the merge
+# Synthesis, floorplan and placement read the LEF and the SS view.
+TILE_VIEWS      ?= build/tile/views
+TILE_VIEW_LEF   ?= $(TILE_VIEWS)/gpc_tile.lef
+TILE_VIEW_SS    ?= $(TILE_VIEWS)/gpc_tile_SS.lib
+TILE_VIEW_TT    ?= $(TILE_VIEWS)/gpc_tile_TT.lib
+TILE_VIEW_FF    ?= $(TILE_VIEWS)/gpc_tile_FF.lib
+TILE_VIEW_V     ?= $(TILE_VIEWS)/gpc_tile.v
+TILE_VIEW_GDS   ?= $(TILE_VIEWS)/gpc_tile.gds
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+# The top's own modules, with the tile as a black box behind its Liberty view.
+CLUSTER_JSON    := designs/$(CLUSTER_TOP).json
+CLUSTER_OWN     := gpc_pkg gpc_clock_gate gpc_sync gpc_tile gpc_vs_ram gpc_mq_ram \
+                   gpc_reset_ctrl gpc_ring_stop gpc_link gpc_reg_block gpc_cluster
+ifneq ($(wildcard $(CLUSTER_JSON)),)
+CLUSTER_ALL     := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLUSTER_JSON))
+else
+CLUSTER_ALL     := $(CLUSTER_OWN:%=rtl/%.sv)
+endif
+CLUSTER_RTL     := $(filter $(CLUSTER_OWN:%=rtl/%.sv),$(CLUSTER_ALL))
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+cluster_tag      = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(1))))
+CLUSTER_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,$(CLUSTER_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call cluster_tag,$(vt))_1x_220121a.lef)
+CLUSTER_SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CLUSTER_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+CLUSTER_MACRO_LEFS = $(CLUSTER_SRAM_LEFS) $(TILE_VIEW_LEF)
+CLUSTER_CELL_LIBS := $(foreach vt,$(CLUSTER_VT),\
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+CLUSTER_MACRO_LIBS = $(CLUSTER_SRAM_LIBS) $(TILE_VIEW_SS)
+CLUSTER_LIBS       = $(CLUSTER_CELL_LIBS) $(CLUSTER_MACRO_LIBS)
+
+CLUSTER_NETLIST := $(CLUSTER_DIR)/synth/$(CLUSTER_TOP).v
+CLUSTER_ENV      = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_SDC=$(CLUSTER_SDC) \
+                   CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_VT="$(CLUSTER_VT)" \
+                   CLUSTER_LEFS="$(CLUSTER_LEFS)" CLUSTER_MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" \
+                   CLUSTER_LIBS="$(CLUSTER_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
+
+# ------------------------------------------------------------------------------
+# Sums
+# ------------------------------------------------------------------------------
+# $(call cluster_sum,FILE,INPUTS,SETTINGS)
+define cluster_sum
+$(1): $(2) cluster-always
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+CLUSTER_SYNTH_INPUTS = $(CLUSTER_RTL) $(CLUSTER_SDC) $(SIGNOFF_SDC) tools/synth.tcl $(CLUSTER_MACRO_LIBS)
+CLUSTER_FP_INPUTS    = $(CLUSTER_NETLIST) flow/cluster/floorplan.tcl flow/cluster/pins.tcl $(CLUSTER_MACRO_LEFS)
+CLUSTER_PDN_INPUTS   = $(CLUSTER_DIR)/1_floorplan.odb flow/cluster/pdn.tcl flow/cluster/pins.tcl
+CLUSTER_PLACE_INPUTS = $(CLUSTER_DIR)/2_pdn.odb flow/cluster/place.tcl $(CLUSTER_SDC) $(SIGNOFF_SDC) $(CLUSTER_MACRO_LIBS)
+
+$(eval $(call cluster_sum,$(CLUSTER_DIR)/synth.sum,$(CLUSTER_SYNTH_INPUTS),$(SYNTH) $(SYNTH_VERSION) $(CLUSTER_VT)))
+$(eval $(call cluster_sum,$(CLUSTER_DIR)/floorplan.sum,$(CLUSTER_FP_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_ENV)))
+$(eval $(call cluster_sum,$(CLUSTER_DIR)/pdn.sum,$(CLUSTER_PDN_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_ENV)))
+$(eval $(call cluster_sum,$(CLUSTER_DIR)/place.sum,$(CLUSTER_PLACE_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_ENV)))
+
+.PHONY: cluster-always cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-image
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+cluster-synth: $(CLUSTER_NETLIST)
+cluster-floorplan: $(CLUSTER_DIR)/1_floorplan.odb
+cluster-pdn: $(CLUSTER_DIR)/2_pdn.odb
+cluster-place: $(CLUSTER_DIR)/3_place.odb
+cluster-image: $(CLUSTER_DIR)/3_place.png
+
+$(CLUSTER_NETLIST): $(CLUSTER_DIR)/synth.sum
+	@mkdir -p $(CLUSTER_DIR)/logs
+	@echo "cluster: synthesis"
+	@$(SYNTH) TOP=$(CLUSTER_TOP) FILES="$(CLUSTER_RTL)" SDC=$(CLUSTER_SDC) \
+	  OUT=$(CLUSTER_DIR)/synth VT="$(CLUSTER_VT)" MACRO_LIBS="$(CLUSTER_MACRO_LIBS)" \
+	  BLACKBOX=gpc_tile > $(CLUSTER_DIR)/logs/synth.log 2>&1
+
+$(CLUSTER_DIR)/1_floorplan.odb: $(CLUSTER_DIR)/floorplan.sum
+	@mkdir -p $(CLUSTER_DIR)/logs
+	@echo "cluster: floorplan"
+	@$(CLUSTER_ENV) $(PNR) flow/cluster/floorplan.tcl > $(CLUSTER_DIR)/logs/1_floorplan.log 2>&1
+
+$(CLUSTER_DIR)/2_pdn.odb: $(CLUSTER_DIR)/pdn.sum
+	@echo "cluster: power grid and bump sites"
+	@$(CLUSTER_ENV) $(PNR) flow/cluster/pdn.tcl > $(CLUSTER_DIR)/logs/2_pdn.log 2>&1
+
+$(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/place.sum
+	@echo "cluster: placement"
+	@$(CLUSTER_ENV) $(PNR) flow/cluster/place.tcl > $(CLUSTER_DIR)/logs/3_place.log 2>&1
+
+# OpenROAD cannot read the router's database, so the picture comes from the DEF.
+$(CLUSTER_DIR)/3_place.png: $(CLUSTER_DIR)/3_place.odb flow/cluster/image.tcl
+	@$(CLUSTER_ENV) CLUSTER_IMAGE_DEF=$(CLUSTER_DIR)/3_place.def CLUSTER_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/cluster/image.tcl \
+	  > $(CLUSTER_DIR)/logs/image.log 2>&1

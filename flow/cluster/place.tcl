@@ -1,0 +1,107 @@
+# ------------------------------------------------------------------------------
+# place.tcl : placement of the cluster's own cells, with a timing report at SS
+# ------------------------------------------------------------------------------
+
+foreach lib $::env(CLUSTER_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(CLUSTER_DIR)/2_pdn.odb
+read_sdc $::env(CLUSTER_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# cells that repair may not add: small cells with crowded pins, scan flops
+# and clock gates, which only synthesis and the scan steps place
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
+
+set vt_tag [dict get {LVT L RVT R SLVT SL} [lindex $::env(CLUSTER_VT) 0]]
+set report $::env(CLUSTER_DIR)/3_place
+
+# ------------------------------------------------------------------------------
+# Tile to SRAM nets
+# ------------------------------------------------------------------------------
+# Each SRAM pin is wired straight to its tile's flop, as planned, so no step
+# may put a buffer on these nets.
+set block [ord::get_db_block]
+set direct 0
+foreach net [$block getNets] {
+  set tile_pins 0
+  set sram_pins 0
+  set other     0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "gpc_tile"} {
+      incr tile_pins
+    } elseif {[$master isBlock]} {
+      incr sram_pins
+    } else {
+      incr other
+    }
+  }
+  if {$tile_pins == 1 && $sram_pins == 1 && $other == 0 && [llength [$net getBTerms]] == 0} {
+    $net setDoNotTouch 1
+    incr direct
+  }
+}
+puts "Tile to SRAM nets held unbuffered: $direct"
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+# The spine is sparsely filled, so a moderate density keeps each unit's cells
+# together near the tile pins and ports that they serve. The placer's own
+# buffering stays virtual: repair_design below buffers once cells have settled.
+global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
+
+# One tie cell beside each load, in place of the synthesized ties that fan out
+# to every SRAM's write mask and every tile's number.
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$vt_tag/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_$vt_tag/H
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+# Long nets from the centre to the far tiles are buffered by repair_design
+# into chains that timing repair then rebuilds.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Timing at SS
+# ------------------------------------------------------------------------------
+# Ideal clocks: the tree comes later.
+estimate_parasitics -placement
+
+set summary [open $report.rpt w]
+puts $summary [format "%-24s %.1f ps" setup_wns [worst_slack -max]]
+puts $summary [format "%-24s %.1f ps" setup_tns [total_negative_slack -max]]
+puts $summary [format "%-24s %.1f ps" hold_wns  [worst_slack -min]]
+set dbu   [$block getDbUnitsPerMicron]
+set cells 0
+set area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts $summary [format "%-24s %d" placed_cells $cells]
+puts $summary [format "%-24s %.1f um2" cell_area $area]
+close $summary
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report.endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} -digits 1 > $report.paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $report.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
+
+write_db  $::env(CLUSTER_DIR)/3_place.odb
+write_def $::env(CLUSTER_DIR)/3_place.def
