@@ -59,6 +59,10 @@
     "top": "gpc_cluster_tb",
     "files": [
       "model/gpc_ref_model.sv",
+      "tb/gpc_asm_pkg.sv",
+      "tb/gpc_ring_agent.sv",
+      "tb/gpc_link_agent.sv",
+      "tb/gpc_reg_agent.sv",
       "tb/gpc_cluster_tb.sv"
     ],
     "inc": [],
@@ -82,6 +86,7 @@
   "spec": "doc/spec.rst",
   "model": "model/gpc_ref_model.sv",
   "macros": [
+    "gpc_tile",
     "fakeram_256x64",
     "fakeregfile_128x64"
   ],

@@ -42,6 +42,10 @@
       "rtl/gpc_reg_block.sv",
       "rtl/gpc_cluster.sv",
       "model/gpc_ref_model.sv",
+      "tb/gpc_asm_pkg.sv",
+      "tb/gpc_ring_agent.sv",
+      "tb/gpc_link_agent.sv",
+      "tb/gpc_reg_agent.sv",
       "tb/gpc_cluster_tb.sv"
     ],
     "inc": [],

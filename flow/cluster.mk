@@ -136,3 +136,10 @@ $(CLUSTER_DIR)/3_place.png: $(CLUSTER_DIR)/3_place.odb flow/cluster/image.tcl
 	@$(CLUSTER_ENV) CLUSTER_IMAGE_DEF=$(CLUSTER_DIR)/3_place.def CLUSTER_IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/cluster/image.tcl \
 	  > $(CLUSTER_DIR)/logs/image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets of the placed cluster
+# ------------------------------------------------------------------------------
+.PHONY: cluster-check
+cluster-check: $(CLUSTER_DIR)/3_place.odb
+	@CHECK_LEVEL=cluster CHECK_DB=$(CLUSTER_DIR)/3_place.odb $(PNR) flow/check_floorplan.tcl
