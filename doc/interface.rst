@@ -122,7 +122,7 @@ Reset             Minimum       Assertion alone
                                 still take effect. ``reg_ack`` is low.
 ================= ============= =================================================================
 
-After a reset pin is released, the logic behind it leaves reset within 6
+After a reset pin is released, the logic behind it leaves reset within 10
 cycles of its clock. Until then its ports accept nothing: ``net_in_ready`` is
 low, no ring credit is returned, and ``reg_ack`` stays low. An access offered
 in the first cycle after the release waits and completes normally.
@@ -427,8 +427,11 @@ Two messages for one vertex, add, min  Merged into one combining entry if both a
 or max, same handler                   before the first leaves the buffer. Add sums the values and
                                        keeps the first argument; min and max keep the winner's
                                        value and argument (the earlier message wins a tie).
-Two messages for one vertex, plain,    Dispatched one at a time in arrival order; the second
-or with different handler or operation starts only after the first handler's ``done``.
+Two messages for one vertex, plain,    Dispatched one at a time; the second starts only after the
+or with different handler or operation first handler's ``done``. Plain messages keep their arrival
+                                       order. A message held in a combining entry may be overtaken
+                                       by a later message for the vertex with another key, so
+                                       there the order is free.
 Message queue read and write in one    Both take place; the queue is a FIFO, so a message
 cycle                                  written in a cycle is not read in the same cycle.
 Pipeline load or ``vst`` and dispatch  The pipeline is served first; no dispatch is decided in a

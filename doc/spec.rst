@@ -557,11 +557,11 @@ together, from a random start state.
 5.3 Release
 -----------
 
-After release, the logic behind a pin leaves reset within 6 cycles of its
+After release, the logic behind a pin leaves reset within 10 cycles of its
 clock (interface, section 3.2). The top's units leave core reset one register
-after the synchronizer and the tiles two registers later. The reset
-controller then counts six cycles before the top starts any transfer to a
-tile, which covers the tiles' two further registers and their ready flops.
+after the synchronizer and the tiles two registers later. The top starts a
+transfer to a tile only once it has registered the tile's ready flops, so the
+stops' drop window closes about 8 cycles after the pin is released.
 Until then no port accepts a transfer:
 
 - ``net_in_ready`` is low, and the link issues no tile access,
