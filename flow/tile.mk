@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# tile.mk : tile stages from synthesis to placement
+# tile.mk : tile stages from synthesis to GDS, and the tile's views
 # ------------------------------------------------------------------------------
 # A stage is redone when the content of its inputs or settings changes. Each
 # stage has a sum file that holds the hashes of its inputs; the file is
@@ -59,6 +59,14 @@ TILE_ENV      = TILE_TOP=$(TILE_TOP) TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) \
                 TILE_SRAM_LEFS="$(TILE_SRAM_LEFS)" TILE_DONT_USE="$(TILE_DONT_USE)" \
                 PLATFORM_DIR=$(PLATFORM_DIR)
 
+# Stages from the tree on load the FF corner beside SS, and the views load each
+# corner alone.
+TILE_LIBS_TT  := $(subst _SS_,_TT_,$(TILE_LIBS))
+TILE_LIBS_FF  := $(subst _SS_,_FF_,$(TILE_LIBS))
+TILE_RCX      := $(PLATFORM_DIR)/rcx_patterns.rules
+TILE_LATE_ENV  = $(TILE_ENV) TILE_LIBS_SS="$(TILE_LIBS)" TILE_LIBS_TT="$(TILE_LIBS_TT)" \
+                 TILE_LIBS_FF="$(TILE_LIBS_FF)" TILE_RCX=$(TILE_RCX)
+
 # ------------------------------------------------------------------------------
 # Sums
 # ------------------------------------------------------------------------------
@@ -112,3 +120,87 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/place.sum
 
 tile-check: $(TILE_DIR)/4_place.odb
 	@CHECK_LEVEL=tile CHECK_DB=$(TILE_DIR)/4_place.odb $(PNR) flow/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree to GDS
+# ------------------------------------------------------------------------------
+TILE_LATE_TCL     := $(TILE_SDC) $(SIGNOFF_SDC) flow/tile/report.tcl
+TILE_CTS_INPUTS   := $(TILE_DIR)/4_place.odb flow/tile/cts.tcl $(TILE_LATE_TCL)
+TILE_ROUTE_INPUTS := $(TILE_DIR)/5_cts.odb flow/tile/route.tcl $(TILE_LATE_TCL)
+TILE_ECO_INPUTS   := $(TILE_DIR)/6_route.odb $(TILE_DIR)/6_route.spef flow/tile/eco.tcl $(TILE_LATE_TCL)
+TILE_FINAL_INPUTS := $(TILE_DIR)/7_eco.odb flow/tile/final.tcl $(TILE_LATE_TCL)
+
+$(eval $(call tile_sum,$(TILE_DIR)/cts.sum,$(TILE_CTS_INPUTS),$(PNR) $(PNR_VERSION) $(TILE_LATE_ENV)))
+$(eval $(call tile_sum,$(TILE_DIR)/route.sum,$(TILE_ROUTE_INPUTS),$(PNR) $(PNR_VERSION) $(TILE_LATE_ENV)))
+$(eval $(call tile_sum,$(TILE_DIR)/eco.sum,$(TILE_ECO_INPUTS),$(PNR) $(PNR_VERSION) $(TILE_LATE_ENV)))
+$(eval $(call tile_sum,$(TILE_DIR)/final.sum,$(TILE_FINAL_INPUTS),$(PNR) $(PNR_VERSION) $(TILE_LATE_ENV)))
+
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views
+
+tile-cts: $(TILE_DIR)/5_cts.odb
+tile-route: $(TILE_DIR)/6_route.odb
+tile-eco: $(TILE_DIR)/7_eco.odb
+tile-final: $(TILE_DIR)/final.gds $(TILE_DIR)/final.png
+
+$(TILE_DIR)/5_cts.odb: $(TILE_DIR)/cts.sum
+	@echo "tile: clock tree and repair"
+	@$(call tile_run,$(TILE_LATE_ENV) $(PNR) flow/tile/cts.tcl,$(TILE_DIR)/logs/5_cts.log)
+
+$(TILE_DIR)/6_route.odb: $(TILE_DIR)/route.sum
+	@echo "tile: routing and fill"
+	@$(call tile_run,$(TILE_LATE_ENV) $(PNR) flow/tile/route.tcl,$(TILE_DIR)/logs/6_route.log)
+
+$(TILE_DIR)/7_eco.odb: $(TILE_DIR)/eco.sum
+	@echo "tile: timing ECO"
+	@$(call tile_run,$(TILE_LATE_ENV) $(PNR) flow/tile/eco.tcl,$(TILE_DIR)/logs/7_eco.log)
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/final.sum
+	@echo "tile: final layout, netlist and parasitics"
+	@$(call tile_run,$(TILE_LATE_ENV) $(PNR) flow/tile/final.tcl,$(TILE_DIR)/logs/8_final.log)
+
+# A stage writes its DEF and parasitics beside its database, and make keeps
+# them, though it knows them only through this rule.
+$(TILE_DIR)/%.def $(TILE_DIR)/%.spef: $(TILE_DIR)/%.odb ;
+.PRECIOUS: $(TILE_DIR)/%.def $(TILE_DIR)/%.spef $(TILE_DIR)/%.gds
+
+# ------------------------------------------------------------------------------
+# GDS and picture
+# ------------------------------------------------------------------------------
+# The cells' own layouts are merged into the DEF, as instances.
+TILE_CELL_GDS := $(foreach vt,$(TILE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call tile_tag,$(vt))_220121a.gds)
+
+$(TILE_DIR)/%.gds: $(TILE_DIR)/%.def flow/tile/stream.py
+	@echo "tile: GDS of $*"
+	@$(call tile_run,klayout -zz -r flow/tile/stream.py -rd layout_def=$< -rd layout_gds=$@ \
+	  -rd top=$(TILE_TOP) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TILE_LEFS)" \
+	  -rd layouts="$(TILE_CELL_GDS)",$(TILE_DIR)/logs/$*_gds.log)
+
+# The picture comes from the DEF, since OpenROAD cannot read the router's
+# database.
+$(TILE_DIR)/%.png: $(TILE_DIR)/%.def flow/tile/image.tcl
+	@$(call tile_run,TILE_LEFS="$(TILE_LEFS)" TILE_IMAGE_DEF=$< TILE_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/tile/image.tcl,$(TILE_DIR)/logs/$*_image.log)
+
+# ------------------------------------------------------------------------------
+# Views for the cluster
+# ------------------------------------------------------------------------------
+# The views follow the last stage that exists: the final layout once the tile
+# is routed, the placed one before. TILE_VIEW_STAGE names another stage, and
+# a stage that is out of date is run again first.
+TILE_VIEWS      := $(TILE_DIR)/views
+TILE_VIEW_STAGE ?= $(if $(wildcard $(TILE_DIR)/final.odb),final,4_place)
+TILE_VIEW_ENV    = $(TILE_LATE_ENV) TILE_VIEWS=$(TILE_VIEWS) TILE_VIEW_STAGE=$(TILE_VIEW_STAGE)
+TILE_VIEW_INPUTS = $(TILE_DIR)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl $(TILE_SDC) $(SIGNOFF_SDC)
+
+$(eval $(call tile_sum,$(TILE_VIEWS)/views.sum,$(TILE_VIEW_INPUTS),$(PNR) $(PNR_VERSION) $(TILE_VIEW_ENV)))
+
+tile-views: $(TILE_VIEWS)/$(TILE_TOP).lef
+
+# The abstract and the netlist come from one session, and each corner's
+# timing view from a session of its own.
+$(TILE_VIEWS)/$(TILE_TOP).lef: $(TILE_VIEWS)/views.sum $(TILE_DIR)/$(TILE_VIEW_STAGE).gds
+	@echo "tile: views of $(TILE_VIEW_STAGE)"
+	@for corner in none SS TT FF; do \
+	  $(call tile_run,$(TILE_VIEW_ENV) TILE_VIEW_CORNER=$$corner $(PNR) flow/tile/views.tcl,$(TILE_DIR)/logs/views_$$corner.log) || exit 1; \
+	done
+	@cp $(TILE_DIR)/$(TILE_VIEW_STAGE).gds $(TILE_VIEWS)/$(TILE_TOP).gds

@@ -39,10 +39,12 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core is held to 68% at the end. Clock tree, repair and taps add about 12%
-# to the scan netlist's cells.
+# The core is held to 68% of cells at the end, taps and fill aside. On the
+# routed tile the cells came to 1.17 times the scan netlist: port buffers and
+# repair at placement, the clock tree, and hold buffers, most of them on scan
+# connections between flops under different clock gates.
 set final_utilization 0.68
-set growth            1.12
+set growth            1.17
 set core_area [expr {($cell_area + $scan_area) * $growth / $final_utilization}]
 
 # With a 2:1 die, four tiles a row and 10 um channels, the spine is
@@ -115,36 +117,64 @@ foreach {macro prefix} [lreverse $slot_order] {
 }
 set stop_end $slot_end
 
-# pins two tracks apart on M3 and M5
+# pins two tracks apart
 set tech [$db getTech]
-proc pin_room {length} {
+proc pin_room {length layers} {
   set room 0
-  foreach layer {M3 M5} {
+  foreach layer $layers {
     set pitch [expr {[[$::tech findLayer $layer] getPitch] / double($::dbu)}]
     incr room [expr {int($length / (2 * $pitch))}]
   }
   return $room
 }
 
+# At the cluster the SRAM row abuts this edge and blocks M1 to M4 below it, so
+# the SRAM pins stay on M5.
+set sram_pins {}
 foreach {macro prefix slot_start slot_end} $slots {
   set names [lmap port [get_ports ${prefix}_*] {get_full_name $port}]
-  if {[llength $names] > [pin_room [expr {$slot_end - $slot_start}]]} {
-    error "floorplan.tcl: the slot of $prefix has no room for its [llength $names] pins"
+  if {[llength $names] > [pin_room [expr {$slot_end - $slot_start}] M5]} {
+    error "floorplan.tcl: the slot of $prefix has no room on M5 for its [llength $names] pins"
   }
   set_io_pin_constraint -region bottom:[format %.3f-%.3f $slot_start $slot_end] -pin_names $names
+  lappend sram_pins {*}$names
 }
 
 set names {}
 foreach pattern {rx_* tx_* lk_* cfg_* rst_n cluster_id* tile_id* scan_*} {
   lappend names {*}[lmap port [get_ports $pattern] {get_full_name $port}]
 }
-if {[llength $names] > [pin_room [expr {$stop_end - $margin}]]} {
+if {[llength $names] > [pin_room [expr {$stop_end - $margin}] M5]} {
   error "floorplan.tcl: west of the SRAM slots there is no room for [llength $names] pins"
 }
 set_io_pin_constraint -region bottom:[format %.3f-%.3f $margin $stop_end] -pin_names $names
 
 place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers {M3 M5} -exclude top:* -exclude left:* -exclude right:*
+
+# All pins go on M5 first. The SRAM pins are then held, as place_pin holds
+# the clock pin, and the others are placed again on M3 and M5.
+set edges {-exclude top:* -exclude left:* -exclude right:*}
+place_pins -hor_layers M4 -ver_layers M5 {*}$edges
+foreach name $sram_pins {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}
+place_pins -hor_layers M4 -ver_layers {M3 M5} {*}$edges
+
+set stray {}
+foreach name $sram_pins {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M5"} {
+        lappend stray $name
+      }
+    }
+  }
+}
+if {[llength $stray]} {
+  error "floorplan.tcl: SRAM pins off M5: [lrange $stray 0 9]"
+}
 
 # ------------------------------------------------------------------------------
 # Taps
