@@ -17,9 +17,11 @@ The tile ``gpc_tile`` is hardened once and placed eight times. The top holds
 the ring stops, a 64-bit link to the chip's network for loading vertex state
 and draining results, a register port on its own clock, and 32 SRAMs, four
 beside each tile. The kit is ASAP7 and the core clock runs at 1.1 GHz at SS
-(0.63 V, 100 C). The planned size is about 316,000 placed cells (eight tiles
-of about 36,000 and 28,000 of the top's own) plus the SRAMs. These cell counts
-are estimates.
+(0.63 V, 100 C). The plan expected about 316,000 placed cells (eight tiles
+of about 36,000 and 28,000 of the top's own) plus the SRAMs. First synthesis
+gave about 25,500 cells a tile at ten contexts and 19,900 of the top's own,
+so the planned size is corrected to about 260,000 synthesized cells (section
+11); the placed count is larger by the clock tree, repair and hold buffers.
 
 Ports, resets, the ring and link protocols, the register map, the instruction
 set and the outcomes of requests that meet are specified in *Nisswa-GPC
@@ -815,8 +817,9 @@ the first placed tile.
 The main sizes are derived as follows:
 
 1. Tile area. 36,000 cells at a mean cell area of 0.166 um2 fill 5,980 um2,
-   which at 68% utilization needs 8,800 um2 (first cut). The mean cell area
-   is replaced by the synthesized one.
+   which at 68% utilization needs 8,800 um2 (first cut). The flow derives the
+   outline from the synthesized scan netlist's area times 1.17, the growth
+   measured from the scan netlist to the routed tile, over 0.68.
 2. Spine height. With tile width W, height H and channels c, the die is
    4W + 3c wide and 2H + S high. A 2:1 outline gives S = 2 x (W - H) + 1.5c,
    which is 2 x (W - H) + 15 um for c = 10 um.
@@ -919,10 +922,12 @@ below.
 ============ ======= ======== =============================
 Parameter    Planned Allowed  Chosen
 ============ ======= ======== =============================
-NUM_CONTEXTS 8       2 to 10  *set at first synthesis*
+NUM_CONTEXTS 8       2 to 10  10
 ============ ======= ======== =============================
 
-Each context adds 480 flops to the context registers (3,840 at 8). The
+First synthesis gave 23,615 cells at 8 contexts and 25,475 at 10, so no
+allowed value reaches the planned 36,000 and the value nearest it, 10, is
+chosen. Each context adds 480 flops to the context registers (4,800 at 10). The
 cluster reports the value in bits 11:8 of its ``ID`` register. A tile issues
 at most ``NUM_CONTEXTS``/5 instructions per cycle below five contexts, so the
 ``ipc_busy`` figure of section 12 needs at least five.
@@ -999,5 +1004,6 @@ run.
      - Tile M1 to M6, top to M7, M8 and M9 power only
      - Sign-off routing
    * - Size
-     - About 316,000 placed cells and 32 SRAMs (estimate)
+     - About 260,000 synthesized cells and 32 SRAMs (corrected at first
+       synthesis)
      - Cell counts in the run records
