@@ -446,7 +446,9 @@ vertex                                 reaches the SRAM reads the old state.
 Register write to ``IMEM`` and a       Either word may be fetched.
 handler fetching it
 Register access and ``rst_n``          The access is acknowledged after the core leaves reset. A
-                                       write cut by the reset is performed again after it.
+                                       write whose request is still up when the core leaves reset
+                                       is performed again, so it takes effect even if it reached
+                                       its register before the reset.
 Register access and ``reg_rst_n``      The access is abandoned; a write may or may not have been
                                        performed.
 Broadcast write                        Performed in every tile; acknowledged when all eight are done.
