@@ -61,9 +61,9 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_reg",
-      "+test=reset_all",
-      "+test=reset_min",
-      "+test=reset_cross"
+      "+test=reset_link",
+      "+test=reset_all +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_random +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "instance": "dut.u_tile0"
   },

@@ -97,7 +97,7 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
      - The link framing is reset only by ``fabric_rst_n``. During ``rst_n``
        ``net_in_ready`` is low, the packet resumes afterwards, and tile
        accesses cut by the reset are issued again (section 3.3).
-     - ``reset_core`` (``rst_n`` at each word of each packet type)
+     - ``reset_link`` (``rst_n`` at each word of each packet type)
    * - L5
      - Cluster B leaves the ring reset two cycles after A. A sends on its
        four initial credits, B drops the flit, and the link keeps three
@@ -140,8 +140,9 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
        three times the estimate would pass.
      - Medium
      - None. The planned sizes are estimates that synthesis settings alone
-       move by half. ``NUM_CONTEXTS`` is set at first synthesis to bring the
-       tile to about 36,000 cells (section 11).
+       move by half. ``NUM_CONTEXTS`` was set at first synthesis to 10, the
+       allowed value nearest 36,000 cells; the tile came to about 25,500
+       (section 11).
      - Cell counts in the run records at each synthesis
    * - B5
      - The sign-off limits hold no goals on clock insertion, skew or
@@ -165,7 +166,7 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
      - Nothing gave the cluster number after a core reset.
      - High
      - The static input ``cluster_id`` (the interface's section 2.1).
-     - ``reset_core`` with a non-zero cluster number
+     - ``reset_core`` with cluster number 9
    * - R3
      - Credits are lost when neighbouring clusters leave fabric reset in
        different cycles.
