@@ -316,7 +316,8 @@ Offset           Access Register
 0x082            WO     ``SNAPSHOT``: any write copies every counter to its snapshot register
 0x083            RO     ``QUEUE_LEVEL``: messages in the message queue
 0x0C0            RO     ``CYCLES`` snapshot
-0x0C1            RO     ``INSTRUCTIONS`` snapshot: instructions completed
+0x0C1            RO     ``INSTRUCTIONS`` snapshot: instructions completed (``done`` counts; a
+                        replayed ``send`` and an instruction that sets the error bit do not)
 0x0C2            RO     ``ACCEPTED`` snapshot: messages accepted from the ring or link
 0x0C3            RO     ``COMBINED`` snapshot: messages merged into a combining entry
 0x0C4            RO     ``DISPATCHES`` snapshot
