@@ -336,7 +336,7 @@ handler that runs meanwhile may see either word.
 7.1 Handlers
 ------------
 
-A tile runs one handler per thread context, up to ``NUM_CONTEXTS`` (8) at once. A handler
+A tile runs one handler per thread context, up to ``NUM_CONTEXTS`` (10) at once. A handler
 starts when the tile dispatches a message to a free context. Its registers
 ``a0`` to ``a4`` (``x10`` to ``x14``) then hold the following.
 

@@ -394,7 +394,7 @@ RAM model ORs writes into the stored word.
 4.1 Ports
 ---------
 
-The tile ``gpc_tile #(NUM_CONTEXTS = 8)`` has the ports below, 943 pins in
+The tile ``gpc_tile #(NUM_CONTEXTS = 10)`` has the ports below, 943 pins in
 all. Directions are seen from the tile and every port is on ``clk``. Every
 input and output is registered inside the tile, with nothing but buffers
 between the flop and the pin. The tile is instantiated without parameter
@@ -456,8 +456,9 @@ which a signal has the value.
    * - Ports
      - Rule
    * - ``rx``
-     - The stop drives ``rx_valid`` = 1 in cycle n only if ``rx_ready`` = 1 in
-       cycle n. ``rx_ready`` comes from a tile flop. The tile takes every such
+     - The stop drives ``rx_valid`` = 1 in cycle n only if ``rx_ready`` was 1
+       in cycle n-1, because the stop registers it. ``rx_ready`` comes from a
+       tile flop. The tile takes every such
        message, and it has room for every message that can still arrive after
        it lowers ``rx_ready`` (section 2.5).
    * - ``tx``
@@ -466,7 +467,10 @@ which a signal has the value.
        decides, and ``tx_valid`` leaves its output flop.
    * - ``lk``
      - The controller drives ``lk_valid`` = 1 in cycle n only if ``lk_ready``
-       = 1 in cycle n. Every access returns exactly one ``lk_rvalid`` pulse,
+       was 1 in cycle n-2: the controller registers ``lk_ready``, decides, and
+       drives ``lk_valid`` from a flop, because the tile can be 250 um away.
+       The tile raises ``lk_ready`` only while it has room for every access
+       still in flight. Every access returns exactly one ``lk_rvalid`` pulse,
        in access order. The controller keeps at most four accesses
        outstanding and takes every reply. An access to an owned vertex waits
        in the tile until the owner is released.
