@@ -21,6 +21,50 @@ name = "shift"
 sdc  = ["constraints/gpc_tile.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets of the tile, derived in the specification (tile port budgets)
+# ------------------------------------------------------------------------------
+# The SRAM read data and the SRAM-side outputs carry the early SRAM clock;
+# every other port leaves the top three quarters of the period.
+[[timing.port]]
+name     = "clk"
+driver   = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name     = "vs*_rdata*"
+input_ns = [0.03, 0.23]
+
+[[timing.port]]
+name     = "mq*_rdata*"
+input_ns = [0.03, 0.23]
+
+[[timing.port]]
+name      = "vs*"
+output_ns = [-0.015, 0.265]
+load_ff   = 10
+
+[[timing.port]]
+name      = "mq*"
+output_ns = [-0.015, 0.265]
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6817]
+output_ns = [0.0, 0.6817]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

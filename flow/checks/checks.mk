@@ -47,7 +47,7 @@ KIT_LEFS            := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # the workload run of the testbench, on the RTL and on the final netlists
 CLUSTER_JSON        := designs/gpc_cluster.json
-CLUSTER_RTL         := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLUSTER_JSON))
+CHECK_CLUSTER_RTL   := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLUSTER_JSON))
 SRAM_MODELS         := model/fakeram_256x64.sv model/fakeregfile_128x64.sv
 BENCH_FILES         := $(shell cat tb/bench.f)
 BENCH_LOG           ?= $(CHECKS_OUT)/bench/workload.log
@@ -153,7 +153,7 @@ check-clock-slew:
 # ------------------------------------------------------------------------------
 $(CHECKS_OUT)/four_state/files.f: $(CLUSTER_JSON)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(CLUSTER_RTL) $(SRAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(CHECKS)/four_state_tb.sv > $@
+	@printf '%s\n' $(CHECK_CLUSTER_RTL) $(SRAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(CHECKS)/four_state_tb.sv > $@
 
 check-four-state: $(CHECKS_OUT)/four_state/files.f
 	@$(SIM) four_state_tb $< > $(CHECKS_OUT)/four_state/simulation.log 2>&1; result=$$?; \
@@ -173,9 +173,9 @@ check-scan-shift:
 	exit $$status
 
 # The workload run on the RTL gives the SRAM counts.
-$(BENCH_LOG): $(CLUSTER_RTL) $(SRAM_MODELS) $(BENCH_FILES) tb/bench.f
+$(BENCH_LOG): $(CHECK_CLUSTER_RTL) $(SRAM_MODELS) $(BENCH_FILES) tb/bench.f
 	@mkdir -p $(@D)
-	@printf '%s\n' $(CLUSTER_RTL) $(SRAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) > $(@D)/files.f
+	@printf '%s\n' $(CHECK_CLUSTER_RTL) $(SRAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) > $(@D)/files.f
 	@$(SIM) gpc_cluster_tb $(@D)/files.f +test=workload > $@ 2>&1 || true
 
 check-sram-enables: $(BENCH_LOG)

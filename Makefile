@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# Makefile : Nisswa-GPC cluster build, checks and sign-off
+# ------------------------------------------------------------------------------
+
+.DEFAULT_GOAL := all
+
+# CI routes the tile and places the cluster, so those netlists are the last.
+TILE_EQUIV_STAGE    ?= final
+CLUSTER_EQUIV_STAGE ?= 3_place
+
+include tools/tools.mk
+include flow/tile.mk
+include flow/cluster.mk
+include flow/checks/checks.mk
+include flow/equiv.mk
+-include model/murphi/model.mk
+
+SIGNOFF     ?= signoff
+SIGNOFF_OUT := build/signoff
+
+# ------------------------------------------------------------------------------
+# Layout of both levels
+# ------------------------------------------------------------------------------
+.PHONY: all place views
+all: place
+
+place: tile-place cluster-place
+
+views: tile-views
+
+# ------------------------------------------------------------------------------
+# Sign-off groups run by CI
+# ------------------------------------------------------------------------------
+# bench: the testbench and its mutants on the RTL, at both levels (the tile is
+# tested where it stands in the cluster); early: constraints and taps on each
+# level's placed layout. CI routes the tile and places the cluster, the last
+# stage that the cluster's flow reaches so far.
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: signoff-bench signoff-early floorplan-checks ci-flow ci test signoff
+signoff-bench:
+	$(SIGNOFF) run signoff/gpc_tile.toml --only $(CI_BENCH_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_tile_bench
+	$(SIGNOFF) run signoff/gpc_cluster.toml --only $(CI_BENCH_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_cluster_bench
+
+signoff-early: tile-place cluster-place
+	$(SIGNOFF) run signoff/gpc_tile.toml --early $(TILE_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci_tile_early
+	$(SIGNOFF) run signoff/gpc_cluster.toml --early $(CLUSTER_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci_cluster_early
+
+floorplan-checks: tile-check cluster-check
+
+ci-flow: tile-final tile-views cluster-place
+
+# the README's test command
+ci: checks-selftest signoff-bench ci-flow floorplan-checks signoff-early equiv equiv-selftest
+
+test: ci
+
+# ------------------------------------------------------------------------------
+# Full sign-off of both levels, outside CI
+# ------------------------------------------------------------------------------
+signoff: tile-final tile-views cluster-place
+	$(SIGNOFF) run signoff/gpc_tile.toml
+	$(SIGNOFF) run signoff/gpc_cluster.toml
+	$(MAKE) checks
