@@ -6,7 +6,7 @@
 
 # CI routes the tile and places the cluster, so those netlists are the last.
 TILE_EQUIV_STAGE    ?= final
-CLUSTER_EQUIV_STAGE ?= 3_place
+CLUSTER_EQUIV_STAGE ?= 4_place
 
 include tools/tools.mk
 include flow/tile.mk
@@ -44,7 +44,7 @@ signoff-bench:
 
 signoff-early: tile-place cluster-place
 	$(SIGNOFF) run signoff/gpc_tile.toml --early $(TILE_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci_tile_early
-	$(SIGNOFF) run signoff/gpc_cluster.toml --early $(CLUSTER_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci_cluster_early
+	$(SIGNOFF) run signoff/gpc_cluster.toml --early $(CLUSTER_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci_cluster_early
 
 floorplan-checks: tile-check cluster-check
 

@@ -93,11 +93,13 @@ endef
 CLUSTER_SYNTH_INPUTS = $(CLUSTER_RTL) $(CLUSTER_SDC) $(SIGNOFF_SDC) tools/synth.tcl $(CLUSTER_MACRO_LIBS)
 CLUSTER_FP_INPUTS    = $(CLUSTER_NETLIST) flow/cluster/floorplan.tcl flow/cluster/pins.tcl $(CLUSTER_MACRO_LEFS)
 CLUSTER_PDN_INPUTS   = $(CLUSTER_DIR)/1_floorplan.odb flow/cluster/pdn.tcl flow/cluster/pins.tcl
-CLUSTER_PLACE_INPUTS = $(CLUSTER_DIR)/2_pdn.odb flow/cluster/place.tcl $(CLUSTER_SDC) $(SIGNOFF_SDC) $(CLUSTER_MACRO_LIBS)
+CLUSTER_SCAN_INPUTS  = $(CLUSTER_DIR)/2_pdn.odb flow/cluster/scan_swap.tcl
+CLUSTER_PLACE_INPUTS = $(CLUSTER_DIR)/3_scan.odb flow/cluster/place.tcl flow/cluster/scan_stitch.tcl $(CLUSTER_SDC) $(SIGNOFF_SDC) $(CLUSTER_MACRO_LIBS)
 
 $(eval $(call cluster_sum,$(CLUSTER_DIR)/synth.sum,$(CLUSTER_SYNTH_INPUTS),$(SYNTH) $(SYNTH_VERSION) $(CLUSTER_VT)))
 $(eval $(call cluster_sum,$(CLUSTER_DIR)/floorplan.sum,$(CLUSTER_FP_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_ENV)))
 $(eval $(call cluster_sum,$(CLUSTER_DIR)/pdn.sum,$(CLUSTER_PDN_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_ENV)))
+$(eval $(call cluster_sum,$(CLUSTER_DIR)/scan.sum,$(CLUSTER_SCAN_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_ENV)))
 $(eval $(call cluster_sum,$(CLUSTER_DIR)/place.sum,$(CLUSTER_PLACE_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_ENV)))
 
 .PHONY: cluster-always cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-image
@@ -108,8 +110,8 @@ $(eval $(call cluster_sum,$(CLUSTER_DIR)/place.sum,$(CLUSTER_PLACE_INPUTS),$(PNR
 cluster-synth: $(CLUSTER_NETLIST)
 cluster-floorplan: $(CLUSTER_DIR)/1_floorplan.odb
 cluster-pdn: $(CLUSTER_DIR)/2_pdn.odb
-cluster-place: $(CLUSTER_DIR)/3_place.odb
-cluster-image: $(CLUSTER_DIR)/3_place.png
+cluster-place: $(CLUSTER_DIR)/4_place.odb
+cluster-image: $(CLUSTER_DIR)/4_place.png
 
 $(CLUSTER_NETLIST): $(CLUSTER_DIR)/synth.sum
 	@mkdir -p $(CLUSTER_DIR)/logs
@@ -127,13 +129,17 @@ $(CLUSTER_DIR)/2_pdn.odb: $(CLUSTER_DIR)/pdn.sum
 	@echo "cluster: power grid and bump sites"
 	@$(CLUSTER_ENV) $(PNR) flow/cluster/pdn.tcl > $(CLUSTER_DIR)/logs/2_pdn.log 2>&1
 
-$(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/place.sum
+$(CLUSTER_DIR)/3_scan.odb: $(CLUSTER_DIR)/scan.sum
+	@echo "cluster: scan flops"
+	@$(CLUSTER_ENV) $(PNR) flow/cluster/scan_swap.tcl > $(CLUSTER_DIR)/logs/3_scan.log 2>&1
+
+$(CLUSTER_DIR)/4_place.odb: $(CLUSTER_DIR)/place.sum
 	@echo "cluster: placement"
-	@$(CLUSTER_ENV) $(PNR) flow/cluster/place.tcl > $(CLUSTER_DIR)/logs/3_place.log 2>&1
+	@$(CLUSTER_ENV) $(PNR) flow/cluster/place.tcl > $(CLUSTER_DIR)/logs/4_place.log 2>&1
 
 # OpenROAD cannot read the router's database, so the picture comes from the DEF.
-$(CLUSTER_DIR)/3_place.png: $(CLUSTER_DIR)/3_place.odb flow/cluster/image.tcl
-	@$(CLUSTER_ENV) CLUSTER_IMAGE_DEF=$(CLUSTER_DIR)/3_place.def CLUSTER_IMAGE=$@ \
+$(CLUSTER_DIR)/4_place.png: $(CLUSTER_DIR)/4_place.odb flow/cluster/image.tcl
+	@$(CLUSTER_ENV) CLUSTER_IMAGE_DEF=$(CLUSTER_DIR)/4_place.def CLUSTER_IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/cluster/image.tcl \
 	  > $(CLUSTER_DIR)/logs/image.log 2>&1
 
@@ -141,5 +147,5 @@ $(CLUSTER_DIR)/3_place.png: $(CLUSTER_DIR)/3_place.odb flow/cluster/image.tcl
 # Floorplan and scan targets of the placed cluster
 # ------------------------------------------------------------------------------
 .PHONY: cluster-check
-cluster-check: $(CLUSTER_DIR)/3_place.odb
-	@CHECK_LEVEL=cluster CHECK_DB=$(CLUSTER_DIR)/3_place.odb $(PNR) flow/check_floorplan.tcl
+cluster-check: $(CLUSTER_DIR)/4_place.odb
+	@CHECK_LEVEL=cluster CHECK_DB=$(CLUSTER_DIR)/4_place.odb $(PNR) flow/check_floorplan.tcl

@@ -46,7 +46,7 @@ EQUIV_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 # The final netlist once a level is routed, else one written from its placed
 # layout. A stage that is out of date is run again first.
 TILE_EQUIV_STAGE    ?= $(if $(wildcard $(TILE_DIR)/final.v),final,4_place)
-CLUSTER_EQUIV_STAGE ?= $(if $(wildcard $(CLUSTER_DIR)/final.v),final,3_place)
+CLUSTER_EQUIV_STAGE ?= $(if $(wildcard $(CLUSTER_DIR)/final.v),final,4_place)
 
 TILE_EQUIV_NETLIST    := $(if $(filter final,$(TILE_EQUIV_STAGE)),$(TILE_DIR)/final.v,$(EQUIV_DIR)/netlists/gpc_tile_$(TILE_EQUIV_STAGE).v)
 CLUSTER_EQUIV_NETLIST := $(if $(filter final,$(CLUSTER_EQUIV_STAGE)),$(CLUSTER_DIR)/final.v,$(EQUIV_DIR)/netlists/gpc_cluster_$(CLUSTER_EQUIV_STAGE).v)

@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------------------
-# place.tcl : placement of the cluster's own cells, with a timing report at SS
+# place.tcl : placement of the cluster's own cells, scan chains, timing at SS
 # ------------------------------------------------------------------------------
 
 foreach lib $::env(CLUSTER_LIBS) {
   read_liberty $lib
 }
-read_db $::env(CLUSTER_DIR)/2_pdn.odb
+read_db $::env(CLUSTER_DIR)/3_scan.odb
 read_sdc $::env(CLUSTER_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -16,7 +16,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
 
 set vt_tag [dict get {LVT L RVT R SLVT SL} [lindex $::env(CLUSTER_VT) 0]]
-set report $::env(CLUSTER_DIR)/3_place
+set report $::env(CLUSTER_DIR)/4_place
 
 # ------------------------------------------------------------------------------
 # Tile to SRAM nets
@@ -53,6 +53,12 @@ puts "Tile to SRAM nets held unbuffered: $direct"
 # together near the tile pins and ports that they serve. The placer's own
 # buffering stays virtual: repair_design below buffers once cells have settled.
 global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/scan_stitch.tcl
+global_placement -incremental -density 0.6
 
 # One tie cell beside each load, in place of the synthesized ties that fan out
 # to every SRAM's write mask and every tile's number.
@@ -103,5 +109,5 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 5 -format end > $report.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
 
-write_db  $::env(CLUSTER_DIR)/3_place.odb
-write_def $::env(CLUSTER_DIR)/3_place.def
+write_db  $::env(CLUSTER_DIR)/4_place.odb
+write_def $::env(CLUSTER_DIR)/4_place.def
