@@ -23,10 +23,49 @@ sdc  = ["constraints/gpc_cluster.sdc"]
 # ------------------------------------------------------------------------------
 # Drivers and loads at the ports
 # ------------------------------------------------------------------------------
+# The clocks come from the chip's tree, through a stronger buffer than data.
+[[timing.port]]
+name   = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "reg_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# ------------------------------------------------------------------------------
+# Port budgets in shift
+# ------------------------------------------------------------------------------
+# In shift the neighbours run at 100 MHz too, and every interface keeps its
+# functional budget. The scan ports take half the shift period, and are
+# unconstrained in func, where scan data means nothing.
+[[timing.port]]
+name      = "ring_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
+[[timing.port]]
+name      = "net_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # ------------------------------------------------------------------------------
 # Hardened tile and memories

@@ -2,7 +2,8 @@
 # scan_swap.tcl : the top's DFFHQN flops to SDFH scan flops
 # ------------------------------------------------------------------------------
 # SDFH has D, SI, SE, CLK and only QN, like DFFHQN, so every net stays on its
-# pin. SI is stitched after global placement.
+# pin. SI is stitched after global placement. A flop fenced into a stop's or
+# the centre's region stays in it.
 
 read_db $::env(CLUSTER_DIR)/2_pdn.odb
 
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
   set location  [$inst getLocation]
   set orient    [$inst getOrient]
   set status    [$inst getPlacementStatus]
+  set group     [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set scan [odb::dbInst_create $block $twin $inst_name]
@@ -50,6 +52,11 @@ foreach inst [$block getInsts] {
     [$scan findITerm $pin] connect $net
   }
   [$scan findITerm SE] connect $enable
+
+  # the new cell keeps the old one's region
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   incr swapped
 }
 
