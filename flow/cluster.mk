@@ -73,11 +73,25 @@ CLUSTER_CELL_LIBS := $(foreach vt,$(CLUSTER_VT),\
 CLUSTER_MACRO_LIBS = $(CLUSTER_SRAM_LIBS) $(TILE_VIEW_SS)
 CLUSTER_LIBS       = $(CLUSTER_CELL_LIBS) $(CLUSTER_MACRO_LIBS)
 
+# Stages from the tree on load the FF corner beside SS. The SRAMs have a
+# typical view only, which serves both.
+CLUSTER_LIBS_SS    = $(CLUSTER_CELL_LIBS) $(CLUSTER_SRAM_LIBS) $(TILE_VIEW_SS)
+CLUSTER_LIBS_FF    = $(subst _SS_,_FF_,$(CLUSTER_CELL_LIBS)) $(CLUSTER_SRAM_LIBS) $(TILE_VIEW_FF)
+CLUSTER_RCX       := $(PLATFORM_DIR)/rcx_patterns.rules
+TILE_VIEW_CLOCK   ?= $(TILE_VIEWS)/gpc_tile_clock.txt
+
+# Cells that layout may not add: small cells with crowded pins, scan flops
+# and clock gates, which only synthesis and the scan steps place.
+CLUSTER_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
+
 CLUSTER_NETLIST := $(CLUSTER_DIR)/synth/$(CLUSTER_TOP).v
 CLUSTER_ENV      = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_SDC=$(CLUSTER_SDC) \
                    CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_VT="$(CLUSTER_VT)" \
                    CLUSTER_LEFS="$(CLUSTER_LEFS)" CLUSTER_MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" \
                    CLUSTER_LIBS="$(CLUSTER_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
+CLUSTER_LATE_ENV = $(CLUSTER_ENV) CLUSTER_LIBS_SS="$(CLUSTER_LIBS_SS)" CLUSTER_LIBS_FF="$(CLUSTER_LIBS_FF)" \
+                   CLUSTER_DONT_USE="$(CLUSTER_DONT_USE)" CLUSTER_RCX=$(CLUSTER_RCX) \
+                   TILE_VIEW_CLOCK=$(TILE_VIEW_CLOCK)
 
 # ------------------------------------------------------------------------------
 # Sums
@@ -149,3 +163,87 @@ $(CLUSTER_DIR)/4_place.png: $(CLUSTER_DIR)/4_place.odb flow/cluster/image.tcl
 .PHONY: cluster-check
 cluster-check: $(CLUSTER_DIR)/4_place.odb
 	@CHECK_LEVEL=cluster CHECK_DB=$(CLUSTER_DIR)/4_place.odb $(PNR) flow/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree to GDS
+# ------------------------------------------------------------------------------
+CLUSTER_LATE_TCL     = $(CLUSTER_SDC) $(SIGNOFF_SDC) flow/cluster/report.tcl $(CLUSTER_MACRO_LIBS) $(TILE_VIEW_FF)
+CLUSTER_CTS_INPUTS   = $(CLUSTER_DIR)/4_place.odb flow/cluster/cts.tcl $(TILE_VIEW_CLOCK) $(CLUSTER_LATE_TCL)
+CLUSTER_ROUTE_INPUTS = $(CLUSTER_DIR)/5_cts.odb flow/cluster/route.tcl $(CLUSTER_LATE_TCL)
+CLUSTER_ECO_INPUTS   = $(CLUSTER_DIR)/6_route.odb $(CLUSTER_DIR)/6_route.spef flow/cluster/eco.tcl $(CLUSTER_LATE_TCL)
+CLUSTER_FINAL_INPUTS = $(CLUSTER_DIR)/7_eco.odb flow/cluster/final.tcl $(CLUSTER_LATE_TCL)
+
+$(eval $(call cluster_sum,$(CLUSTER_DIR)/cts.sum,$(CLUSTER_CTS_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_LATE_ENV)))
+$(eval $(call cluster_sum,$(CLUSTER_DIR)/route.sum,$(CLUSTER_ROUTE_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_LATE_ENV)))
+$(eval $(call cluster_sum,$(CLUSTER_DIR)/eco.sum,$(CLUSTER_ECO_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_LATE_ENV)))
+$(eval $(call cluster_sum,$(CLUSTER_DIR)/final.sum,$(CLUSTER_FINAL_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_LATE_ENV)))
+
+.PHONY: cluster-cts cluster-route cluster-eco cluster-final
+
+cluster-cts: $(CLUSTER_DIR)/5_cts.odb
+cluster-route: $(CLUSTER_DIR)/6_route.odb
+cluster-eco: $(CLUSTER_DIR)/7_eco.odb
+cluster-final: $(CLUSTER_DIR)/final.gds $(CLUSTER_DIR)/final.png
+
+$(CLUSTER_DIR)/5_cts.odb: $(CLUSTER_DIR)/cts.sum
+	@echo "cluster: clock tree, SRAM clock taps and repair"
+	@$(CLUSTER_LATE_ENV) $(PNR) flow/cluster/cts.tcl > $(CLUSTER_DIR)/logs/5_cts.log 2>&1
+
+$(CLUSTER_DIR)/6_route.odb: $(CLUSTER_DIR)/route.sum
+	@echo "cluster: routing and fill"
+	@$(CLUSTER_LATE_ENV) $(PNR) flow/cluster/route.tcl > $(CLUSTER_DIR)/logs/6_route.log 2>&1
+
+$(CLUSTER_DIR)/7_eco.odb: $(CLUSTER_DIR)/eco.sum
+	@echo "cluster: timing ECO"
+	@$(CLUSTER_LATE_ENV) $(PNR) flow/cluster/eco.tcl > $(CLUSTER_DIR)/logs/7_eco.log 2>&1
+
+$(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/final.sum
+	@echo "cluster: final layout, netlist and parasitics"
+	@$(CLUSTER_LATE_ENV) $(PNR) flow/cluster/final.tcl > $(CLUSTER_DIR)/logs/8_final.log 2>&1
+
+$(CLUSTER_DIR)/%.def $(CLUSTER_DIR)/%.spef: $(CLUSTER_DIR)/%.odb ;
+.PRECIOUS: $(CLUSTER_DIR)/%.def $(CLUSTER_DIR)/%.spef $(CLUSTER_DIR)/%.gds
+
+# ------------------------------------------------------------------------------
+# GDS and picture
+# ------------------------------------------------------------------------------
+# The cells' layouts and the tile's are merged into the DEF as instances. The
+# kit's fakeram and fakeregfile have no drawn layout, so those stay as empty
+# cells, named by pattern.
+CLUSTER_CELL_GDS := $(foreach vt,$(CLUSTER_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call cluster_tag,$(vt))_220121a.gds)
+
+$(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def flow/tile/stream.py $(TILE_VIEW_GDS)
+	@echo "cluster: GDS of final"
+	@klayout -zz -r flow/tile/stream.py -rd layout_def=$< -rd layout_gds=$@ \
+	  -rd top=$(CLUSTER_TOP) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(CLUSTER_LEFS) $(CLUSTER_MACRO_LEFS)" \
+	  -rd layouts="$(CLUSTER_CELL_GDS) $(TILE_VIEW_GDS)" -rd allow_empty="fake*" \
+	  > $(CLUSTER_DIR)/logs/final_gds.log 2>&1
+
+$(CLUSTER_DIR)/final.png: $(CLUSTER_DIR)/final.odb flow/cluster/image.tcl
+	@$(CLUSTER_ENV) CLUSTER_IMAGE_DEF=$(CLUSTER_DIR)/final.def CLUSTER_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/cluster/image.tcl \
+	  > $(CLUSTER_DIR)/logs/final_image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# GDS, abstract, netlist, SDC, parasitics and a Liberty view at each corner,
+# each corner written in a session of its own.
+CLUSTER_VIEWS   := $(CLUSTER_DIR)/views
+CLUSTER_LIBS_TT  = $(subst _SS_,_TT_,$(CLUSTER_CELL_LIBS)) $(CLUSTER_SRAM_LIBS) $(TILE_VIEW_TT)
+CLUSTER_VIEW_ENV = $(CLUSTER_LATE_ENV) CLUSTER_LIBS_TT="$(CLUSTER_LIBS_TT)" CLUSTER_VIEWS=$(CLUSTER_VIEWS)
+CLUSTER_VIEW_INPUTS = $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/final.spef flow/cluster/views.tcl $(CLUSTER_SDC) $(SIGNOFF_SDC) $(TILE_VIEW_TT)
+
+$(eval $(call cluster_sum,$(CLUSTER_VIEWS)/views.sum,$(CLUSTER_VIEW_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_VIEW_ENV)))
+
+.PHONY: cluster-views
+cluster-views: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef
+
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef: $(CLUSTER_VIEWS)/views.sum $(CLUSTER_DIR)/final.gds
+	@echo "cluster: views of final"
+	@for corner in none SS TT FF; do \
+	  $(CLUSTER_VIEW_ENV) CLUSTER_VIEW_CORNER=$$corner $(PNR) flow/cluster/views.tcl \
+	    > $(CLUSTER_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	@cp $(CLUSTER_DIR)/final.gds $(CLUSTER_DIR)/final.spef $(CLUSTER_SDC) $(CLUSTER_VIEWS)/

@@ -3,9 +3,11 @@
 # ------------------------------------------------------------------------------
 # Run as: klayout -zz -r stream.py -rd layout_def=IN.def -rd layout_gds=OUT.gds -rd top=NAME
 #           -rd tech=PLATFORM.lyt -rd lefs="TECH.lef CELLS.lef ..."
-#           -rd layouts="CELLS.gds ..."
+#           -rd layouts="CELLS.gds ..." [-rd allow_empty="PATTERN ..."]
 # The globals layout_def, layout_gds, top, tech, lefs and layouts come from -rd.
+# Cells that match allow_empty may stay without a layout.
 
+import fnmatch
 import sys
 
 import pya
@@ -36,8 +38,10 @@ top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"stream.py: {layout_def} holds no cell {top}")
 
+allowed = globals().get("allow_empty", "").split()
 empty = [layout.cell(index).name for index in top_cell.each_child_cell()
-         if layout.cell(index).is_empty()]
+         if layout.cell(index).is_empty()
+         and not any(fnmatch.fnmatch(layout.cell(index).name, pattern) for pattern in allowed)]
 if empty:
     sys.exit(f"stream.py: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:10])}")
 

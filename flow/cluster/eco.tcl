@@ -1,0 +1,141 @@
+# ------------------------------------------------------------------------------
+# eco.tcl : timing ECO on the routed cluster
+# ------------------------------------------------------------------------------
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib $::env(CLUSTER_LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(CLUSTER_DIR)/6_route.odb
+set SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(CLUSTER_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(CLUSTER_DIR)/6_route.spef
+}
+
+set block   [ord::get_db_block]
+set reports $::env(CLUSTER_DIR)/reports
+source [file dirname [info script]]/report.tcl
+
+# ------------------------------------------------------------------------------
+# Misses on the extracted layout
+# ------------------------------------------------------------------------------
+set setup_miss 0
+set hold_miss  0
+foreach corner {SS FF} {
+  set setup_miss [expr {$setup_miss || [worst_slack -max -corner $corner] < 0}]
+  set hold_miss  [expr {$hold_miss  || [worst_slack -min -corner $corner] < 0}]
+}
+
+if {!$setup_miss && !$hold_miss} {
+  puts "ECO: setup and hold are met at SS and FF, the routed layout stands"
+  write_db  $::env(CLUSTER_DIR)/7_eco.odb
+  write_def $::env(CLUSTER_DIR)/7_eco.def
+  file copy -force $::env(CLUSTER_DIR)/6_route.spef $::env(CLUSTER_DIR)/7_eco.spef
+  cluster_timing_report eco
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Every net's pins and every cell's master and place before the repair, so
+# that the wires of the nets it touches can be taken up afterwards.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Only what misses is mended, so hold is repaired without the flow's margin.
+remove_fillers
+global_route -start_incremental
+if {$setup_miss} {
+  repair_timing -setup
+}
+if {$hold_miss} {
+  repair_timing -hold
+}
+detailed_placement
+
+# nets of new, resized or moved cells, and nets whose pins changed
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $reports/eco_drc.rpt
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+set fillers {}
+foreach vt $::env(CLUSTER_VT) {
+  set vt_tag [dict get {LVT L RVT R SLVT SL} $vt]
+  lappend fillers FILLERxp5_ASAP7_75t_$vt_tag FILLER_ASAP7_75t_$vt_tag
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $reports/eco_fill_drc.rpt
+
+write_db  $::env(CLUSTER_DIR)/7_eco.odb
+write_def $::env(CLUSTER_DIR)/7_eco.def
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(CLUSTER_RCX)
+write_spef $::env(CLUSTER_DIR)/7_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(CLUSTER_DIR)/7_eco.spef
+}
+cluster_timing_report eco
