@@ -7,8 +7,9 @@ requirements by reviewers who had no part in it. They worked concrete cases
 through the plan and reported only faults that they could show with a failing
 case. Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors
 and mode changes, and B1 to B5 the budgets. A second review of the fixed plan
-found R1 to R4. Every finding is listed below with its fix, or the reason for
-none, and the test or run that covers it. Sections refer to *Nisswa-GPC
+found R1 to R4, and the protocol models found M1. Every finding is listed
+below with its fix, or the reason for none, and the test or run that covers
+it. Sections refer to *Nisswa-GPC
 cluster: specification*, and those marked as the interface's to *Nisswa-GPC
 cluster: interface*. Testbench runs are named by their ``+test`` argument.
 
@@ -183,3 +184,14 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
        replies are discarded after a fabric reset, and ``net_in_ready``
        stays low until none is outstanding (section 3.3).
      - ``reset_fabric``
+   * - M1
+     - Found by the message-path model. The rule that no hit slot drains does
+       not cover the victim. A miss takes the oldest entry as its victim in
+       the cycle in which that entry drains to a queue below four, and in the
+       next cycle the update stage evicts an empty or reused slot, so a
+       message is queued twice or lost.
+     - High
+     - The oldest entry does not drain in a cycle in which the match stage
+       takes a victim, a rule for section 2.4. The RTL already follows it.
+     - Murphi message-path model (``tile_drain_victim``), ``combine`` (step
+       ``murphi_tile_drain_victim``)

@@ -151,6 +151,13 @@ buffer, and keep the queue's one write port free for every accepted message:
   else a drained entry.
 - The oldest entry that no stage has hit drains in a cycle with a free queue
   write, while the queue holds fewer than four messages.
+- The eviction victim is the oldest entry that the update stage does not
+  hold, and the drain candidate is that same entry. It does not drain in a
+  cycle in which the match stage hits it or takes it as a victim, and no
+  younger entry drains in its place. Otherwise the next update would evict an
+  empty slot, and a message would be queued twice or lost.
+- A message with the same key as the message in the update stage hits the
+  slot into which that message is being allocated or evicted.
 
 An accepted message therefore causes at most one queue write, in its own
 update cycle, and the tile accepts one message per cycle.
@@ -221,7 +228,9 @@ link:
 - Dispatch decides nothing in a cycle whose EX stage holds a load or ``vst``,
   whichever bank it uses.
 - A link access takes its bank in a cycle in which neither the pipeline nor a
-  dispatch uses that bank, and only while no context owns its vertex.
+  dispatch uses that bank, and only while no context owns its vertex. It also
+  waits in a cycle in which dispatch decides for its vertex, since the owner
+  is recorded only at the end of that cycle.
 
 Link accesses are served in arrival order, and the link has no guaranteed
 share of a busy bank. A handler's ``vst`` reaches the SRAM before the handler
@@ -323,7 +332,12 @@ path. The congestion status shows where it was broken. A stop that refuses an
 ejection counts it in ``STOP_REFUSED`` and sets its congestion bit in the
 cluster's ``STATUS``, and ``STOP_STARVED`` counts the cycles in which its
 tile's flit waited. Congestion bit s is set only when tile s held 248
-messages.
+messages. The bit is set when a refused flit is forwarded, not while rule 4
+holds a through flit.
+
+A credit pulse can be used in the cycle in which it arrives. Flits from one
+stop to another keep their send order while the bound holds. Without the
+bound a refused flit circulates and can be overtaken by a later one.
 
 3.3 Network-link controller
 ---------------------------

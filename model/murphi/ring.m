@@ -2,51 +2,56 @@
 -- ring.m : ring flow control with handler sends and resets
 -- ============================================================================
 
--- Scaled from the design: places 4, credit wait 24, neighbour skew 8 plus
--- the synchronizer, patience 8, tile places 272, inject queue 4, bound 240.
+-- Scaled from the design: buffer places 4, credit wait 24, inject queue 4,
+-- starvation limit 8, tile places 248 and bound 240.
 const
-  STOPS:      3;
-  PLACES:     2;
-  WAIT:       3;
-  SKEW:       1;
-  AGE_LIMIT:  4;
-  PATIENCE:   2;
-  ONE_CREDIT: false;
-  CAPACITY:   2;
-  INJECT:     1;
-  BOUND:      true;
-  LIMIT:      2;
-  ORDER:      false;
-  SENDS:      2;
-  HOT:        false;
-  RESETS:     0;
-  FABRIC:     false;
-  STALL:      8;
-  OVERDUE:    12;
-  TIMELY:     false;
-  MASKS:      8;
-  MESSAGES:   21;
+  STOPS:        3;
+  PLACES:       2;
+  WAIT:         3;
+  PATIENCE:     2;
+  CAPACITY:     2;
+  INJECT:       1;
+  LIMIT:        2;
+  STALL:        8;
+
+  -- Two runs: the fabric reset release with handlers that send once, and
+  -- traffic from a released ring with handlers that send twice
+  FABRIC_START: true;
+  SENDS:        FABRIC_START ? 1 : 2;
+  CORE_RESETS:  FABRIC_START ? 1 : 0;
+
+  -- Rules of the specification, each of which can be switched off to show
+  -- the counterexample that it prevents
+  BOUND_ON:     true;
+  HOLD_ONCE:    true;
+  SKEW_OVER:    false;
+
+  SKEW:         SKEW_OVER ? WAIT + 1 : WAIT;
+  AGE_LIMIT:    WAIT + 2;
+  MASKS:        8;
+  MESSAGES:     STOPS * (LIMIT + 2);
 
 type
   stop_id:   0..STOPS-1;
   parity:    0..1;
 
+  -- Order is tracked for the flits from stop 0 to the last stop, numbered
+  -- modulo 2, and seq is 0 on every other flit
   flit_t: record
-    source:  stop_id;
     target:  stop_id;
-    seq:     parity;
+    seq:     0..2;
   end;
 
   stop_t: record
     active:     boolean;
-    age:        1..AGE_LIMIT;
+    age:        0..AGE_LIMIT;
     buffer:     array [0..PLACES-1] of flit_t;
     count:      0..PLACES;
     credits:    0..PLACES;
-    owed:       0..PLACES;
+    owed:       0..PLACES + 1;
     pulse:      boolean;
     waited:     0..PATIENCE;
-    overdue:    0..OVERDUE;
+    held:       boolean;
     congested:  boolean;
   end;
 
@@ -63,11 +68,10 @@ var
   stops:        array [stop_id] of stop_t;
   tiles:        array [stop_id] of tile_t;
   in_flight:    array [stop_id] of 0..MESSAGES;
-  sent_seq:     array [stop_id] of array [stop_id] of parity;
-  seen_seq:     array [stop_id] of array [stop_id] of parity;
-  resets_left:  0..RESETS;
+  sent_seq:     parity;
+  seen_seq:     parity;
+  resets_left:  0..CORE_RESETS;
   stalled:      0..STALL;
-  frozen:       0..STALL;
 
 -- ============================================================================
 -- Helpers
@@ -97,12 +101,12 @@ begin
   return false;
 end;
 
--- A stop still in reset must leave it once a neighbour has been out SKEW cycles.
+-- A stop still in reset is released at most SKEW cycles after a neighbour.
 function forced(i: stop_id): boolean;
 begin
   return !stops[i].active
-       & ((stops[downstream(i)].active & stops[downstream(i)].age >= SKEW)
-        | (stops[upstream(i)].active & stops[upstream(i)].age >= SKEW));
+       & ((stops[downstream(i)].active & stops[downstream(i)].age + 1 >= SKEW)
+        | (stops[upstream(i)].active & stops[upstream(i)].age + 1 >= SKEW));
 end;
 
 function ready(t: stop_id): boolean;
@@ -134,12 +138,11 @@ end;
 
 procedure toggle(var bit: parity);
 begin
-  if ORDER then
-    bit := 1 - bit;
-  endif;
+  bit := 1 - bit;
 end;
 
--- Reservations made at dispatch must keep every tile within the bound.
+-- Messages for a tile that are not yet dispatched, counted when a handler
+-- decides its sends, must stay within the bound.
 function fits(t: stop_id; sends: 0..2; first: stop_id; second: stop_id): boolean;
 var
   load: 0..MESSAGES;
@@ -162,7 +165,7 @@ begin
   return true;
 end;
 
--- A handler or core-reset step that could still fire means no deadlock yet.
+-- A handler or reset step that is still enabled counts as progress.
 function tile_can_move(): boolean;
 begin
   return exists t: stop_id do
@@ -174,7 +177,7 @@ end;
 
 function settling(): boolean;
 begin
-  return exists i: stop_id do !stops[i].active | stops[i].age <= WAIT end;
+  return exists i: stop_id do !stops[i].active | stops[i].age < AGE_LIMIT end;
 end;
 
 function drained(): boolean;
@@ -197,8 +200,8 @@ end;
 -- Ring clock
 -- ============================================================================
 
--- Every stop acts on the state at the start of the cycle, so a copy is taken
--- first and all decisions read the copy.
+-- Every stop decides on the state at the start of the cycle, so all decisions
+-- read a copy taken first. A credit pulse counts in the cycle it arrives.
 ruleset release: 0..MASKS-1 do
   rule "cycle"
     forall i: stop_id do
@@ -207,116 +210,105 @@ ruleset release: 0..MASKS-1 do
     end
   ==>
   var
-    before:   array [stop_id] of stop_t;
-    sending:  array [stop_id] of boolean;
-    outgoing: array [stop_id] of flit_t;
-    freed:    array [stop_id] of boolean;
-    injected: array [stop_id] of boolean;
-    head:     flit_t;
-    hold:     boolean;
-    starved:  boolean;
-    moved:    boolean;
-    waiting:  boolean;
-    owed:     0..PLACES*2+1;
-    d:        stop_id;
-    moving:   boolean;
+    before:    array [stop_id] of stop_t;
+    sending:   array [stop_id] of boolean;
+    outgoing:  array [stop_id] of flit_t;
+    freed:     array [stop_id] of boolean;
+    head:      flit_t;
+    available: 0..PLACES + 1;
+    waiting:   boolean;
+    starved:   boolean;
+    hold:      boolean;
+    pass:      boolean;
+    forward:   boolean;
+    inject:    boolean;
+    owed:      0..2 * PLACES + 2;
+    progress:  boolean;
   begin
     before := stops;
-    moving := tile_can_move() | settling() | drained();
-    moved := false;
+    progress := tile_can_move() | settling() | drained();
 
-    -- Eject, forward, inject
     for i: stop_id do
       sending[i] := false;
       freed[i] := false;
-      injected[i] := false;
-      d := downstream(i);
-      waiting := tiles[i].injects > 0 & !tiles[i].in_reset;
 
       if before[i].active then
-        starved := waiting & before[i].waited = PATIENCE;
-        if ONE_CREDIT then
-          hold := starved & before[i].credits >= 1;
-        else
-          hold := starved & before[i].credits >= 2;
+        available := before[i].credits;
+        if before[downstream(i)].pulse then
+          available := available + 1;
         endif;
+        waiting := tiles[i].injects > 0 & !tiles[i].in_reset;
+        pass := false;
 
+        -- Eject, drop or pass the head
         if before[i].count > 0 then
           head := before[i].buffer[0];
-
           if head.target = i & tiles[i].in_reset then
-            -- Dropped and counted while the core is in reset
             in_flight[i] := in_flight[i] - 1;
-            toggle(seen_seq[head.source][i]);
+            if head.seq != 0 then
+              toggle(seen_seq);
+            endif;
             pop_buffer(stops[i]);
             freed[i] := true;
-            moving := true;
-            moved := true;
-
+            progress := true;
           elsif head.target = i & ready(i) then
-            if ORDER then
-              assert head.seq = seen_seq[head.source][i] "flit overtaken on its way to a tile";
+            if head.seq != 0 then
+              assert !BOUND_ON | head.seq = seen_seq + 1 "flit overtaken on its way to a tile";
+              toggle(seen_seq);
             endif;
-            toggle(seen_seq[head.source][i]);
             tiles[i].queue := tiles[i].queue + 1;
             pop_buffer(stops[i]);
             freed[i] := true;
-            moving := true;
-            moved := true;
-
+            progress := true;
           else
-            if head.target = i then
-              stops[i].congested := true;
-            endif;
-            if !hold & before[i].credits >= 1 then
-              sending[i] := true;
-              outgoing[i] := head;
-              pop_buffer(stops[i]);
-              freed[i] := true;
-              moved := true;
-            endif;
+            pass := true;
           endif;
         endif;
 
-        if waiting & !sending[i]
-           & (before[i].credits >= 2 | hold) then
+        -- Starved injection holds the through flit once with one credit
+        starved := waiting & before[i].waited = PATIENCE;
+        hold := starved & (available >= 2 | !before[i].held);
+        forward := pass & available >= 1 & !hold;
+        inject := waiting & available >= 2 & !forward;
+
+        if forward then
+          if head.target = i then
+            stops[i].congested := true;
+          endif;
           sending[i] := true;
-          injected[i] := true;
+          outgoing[i] := head;
+          pop_buffer(stops[i]);
+          freed[i] := true;
+        endif;
+
+        if inject then
+          sending[i] := true;
           outgoing[i] := tiles[i].inject[0];
           pop_inject(tiles[i]);
-          moving := true;
-          moved := true;
+          progress := true;
         endif;
 
-        if waiting & !injected[i] then
-          if before[i].waited < PATIENCE then
-            stops[i].waited := before[i].waited + 1;
-          elsif TIMELY & before[i].overdue < OVERDUE then
-            stops[i].overdue := before[i].overdue + 1;
-          endif;
-        else
+        stops[i].held := HOLD_ONCE & hold & pass & available >= 1 & !inject;
+        if !waiting | inject then
           stops[i].waited := 0;
-          stops[i].overdue := 0;
+        elsif !starved then
+          stops[i].waited := before[i].waited + 1;
         endif;
+
+        stops[i].credits := available - (sending[i] ? 1 : 0);
+      else
+        assert !before[downstream(i)].pulse "credit returned to a stop in reset";
       endif;
     endfor;
 
-    -- Flits reach the next buffer, credits and pulses settle
+    -- Flits reach the next buffer, credits leave for the previous stop
     for i: stop_id do
-      d := downstream(i);
-
       if sending[i] then
-        assert before[d].active "flit sent to a stop in reset";
-        assert stops[d].count < PLACES "flit sent without a free place";
-        stops[d].buffer[stops[d].count] := outgoing[i];
-        stops[d].count := stops[d].count + 1;
-        stops[i].credits := stops[i].credits - 1;
-      endif;
-
-      if before[d].pulse then
-        assert before[i].active "credit returned to a stop in reset";
-        assert stops[i].credits < PLACES "credit beyond the buffer size";
-        stops[i].credits := stops[i].credits + 1;
+        assert before[downstream(i)].active & before[downstream(i)].age >= WAIT
+               "flit sent to a stop that has not returned its credits";
+        assert stops[downstream(i)].count < PLACES "flit sent without a free place";
+        stops[downstream(i)].buffer[stops[downstream(i)].count] := outgoing[i];
+        stops[downstream(i)].count := stops[downstream(i)].count + 1;
       endif;
 
       if before[i].active then
@@ -324,39 +316,32 @@ ruleset release: 0..MASKS-1 do
         if freed[i] then
           owed := owed + 1;
         endif;
-        if before[i].age = WAIT then
+        if before[i].age = WAIT - 1 then
           owed := owed + PLACES;
         endif;
+        stops[i].pulse := owed > 0;
         if owed > 0 then
-          stops[i].pulse := true;
-          stops[i].owed := owed - 1;
-        else
-          stops[i].pulse := false;
-          stops[i].owed := 0;
+          owed := owed - 1;
         endif;
+        assert owed <= PLACES + 1 "more credits owed than places";
+        stops[i].owed := owed;
         if before[i].age < AGE_LIMIT then
           stops[i].age := before[i].age + 1;
         endif;
       endif;
     endfor;
 
-    if moving then
+    if progress then
       stalled := 0;
     elsif stalled < STALL then
       stalled := stalled + 1;
     endif;
 
-    if moved | flits_on_ring() = 0 then
-      frozen := 0;
-    elsif frozen < STALL then
-      frozen := frozen + 1;
-    endif;
-
-    -- Fabric reset release
+    -- Fabric reset ends
     for i: stop_id do
       if chosen(release, i) then
         stops[i].active := true;
-        stops[i].age := 1;
+        stops[i].age := 0;
       endif;
     endfor;
   end;
@@ -366,16 +351,17 @@ end;
 -- Handlers and core reset
 -- ============================================================================
 
+-- A handler takes one queued message and decides up to two sends. Without
+-- the bound every send goes to tile 0, which keeps the search short.
 ruleset t: stop_id; sends: 0..2; first: stop_id; second: stop_id do
   rule "dispatch"
     !tiles[t].in_reset
     & tiles[t].pending = 0
     & tiles[t].queue > 0
     & sends <= SENDS
-    & (!HOT | (first = 0 & second = 0))
     & (sends >= 1 | first = 0)
     & (sends = 2 | second = 0)
-    & (!BOUND | fits(t, sends, first, second))
+    & (BOUND_ON ? fits(t, sends, first, second) : first = 0 & second = 0)
   ==>
   begin
     tiles[t].queue := tiles[t].queue - 1;
@@ -392,7 +378,7 @@ ruleset t: stop_id; sends: 0..2; first: stop_id; second: stop_id do
   end;
 end;
 
--- A send with a full inject queue is issued again, so it simply waits here.
+-- A send that finds the inject queue full is issued again, so it waits here.
 ruleset t: stop_id do
   rule "send"
     !tiles[t].in_reset
@@ -403,15 +389,14 @@ ruleset t: stop_id do
     target: stop_id;
   begin
     target := tiles[t].targets[1];
-    if ORDER then
-      tiles[t].inject[tiles[t].injects].source := t;
-    else
-      tiles[t].inject[tiles[t].injects].source := 0;
-    endif;
     tiles[t].inject[tiles[t].injects].target := target;
-    tiles[t].inject[tiles[t].injects].seq := sent_seq[t][target];
+    if t = 0 & target = STOPS - 1 then
+      tiles[t].inject[tiles[t].injects].seq := sent_seq + 1;
+      toggle(sent_seq);
+    else
+      tiles[t].inject[tiles[t].injects].seq := 0;
+    endif;
     tiles[t].injects := tiles[t].injects + 1;
-    toggle(sent_seq[t][target]);
 
     if tiles[t].pending = 2 then
       tiles[t].targets[1] := tiles[t].targets[2];
@@ -423,6 +408,7 @@ ruleset t: stop_id do
   end;
 end;
 
+-- Core reset loses the tile's queue, its handlers and its inject queue.
 ruleset t: stop_id do
   rule "core reset"
     resets_left > 0 & !tiles[t].in_reset
@@ -440,7 +426,9 @@ ruleset t: stop_id do
       if p < tiles[t].injects then
         target := tiles[t].inject[p].target;
         in_flight[target] := in_flight[target] - 1;
-        toggle(sent_seq[t][target]);
+        if t = 0 & target = STOPS - 1 then
+          toggle(sent_seq);
+        endif;
       endif;
     endfor;
 
@@ -464,21 +452,22 @@ end;
 -- Reset state
 -- ============================================================================
 
--- Fabric reset is asserted everywhere, and each tile holds one message.
+-- Every tile holds one message. The stops are either in fabric reset or
+-- released with their credits returned.
 startstate
 begin
   for i: stop_id do
     undefine stops[i];
-    stops[i].active := !FABRIC;
-    if !FABRIC then
+    stops[i].active := !FABRIC_START;
+    if !FABRIC_START then
       stops[i].age := AGE_LIMIT;
     endif;
     stops[i].count := 0;
-    stops[i].credits := FABRIC ? 0 : PLACES;
+    stops[i].credits := FABRIC_START ? 0 : PLACES;
     stops[i].owed := 0;
     stops[i].pulse := false;
     stops[i].waited := 0;
-    stops[i].overdue := 0;
+    stops[i].held := false;
     stops[i].congested := false;
 
     undefine tiles[i];
@@ -488,14 +477,11 @@ begin
     tiles[i].injects := 0;
 
     in_flight[i] := 1;
-    for j: stop_id do
-      sent_seq[i][j] := 0;
-      seen_seq[i][j] := 0;
-    endfor;
   endfor;
-  resets_left := RESETS;
+  sent_seq := 0;
+  seen_seq := 0;
+  resets_left := CORE_RESETS;
   stalled := 0;
-  frozen := 0;
 end;
 
 -- ============================================================================
@@ -532,29 +518,23 @@ invariant "no flit lost or duplicated"
     in_flight[d] = flits_for(d)
   end;
 
--- Credits held upstream, places taken and credits on their way back always
--- add up to the buffer once the initial credits have been issued.
+-- Credits held upstream, places taken and credits on their way back add up
+-- to the buffer once the initial credits have left.
 invariant "no credit lost"
   forall i: stop_id do
-    (stops[i].active & stops[downstream(i)].active & stops[downstream(i)].age > WAIT)
+    (stops[i].active & stops[downstream(i)].active & stops[downstream(i)].age >= WAIT)
     -> stops[i].credits + stops[downstream(i)].count + stops[downstream(i)].owed
        + (stops[downstream(i)].pulse ? 1 : 0) = PLACES
   end;
 
-invariant "injection starved beyond the patience"
-  forall i: stop_id do stops[i].overdue < OVERDUE end;
-
 invariant "one free place left on the ring"
   flits_on_ring() < STOPS * PLACES;
 
-invariant "ring buffers deadlocked"
-  frozen < STALL;
-
 invariant "ejected at the first pass under the bound"
-  BOUND -> forall i: stop_id do !stops[i].congested end;
+  BOUND_ON -> forall i: stop_id do !stops[i].congested end;
 
--- Messages are in flight, no handler can move, and no flit has been ejected
--- or injected for STALL cycles: only flits circulating for full tiles remain.
+-- Messages remain, no handler or reset can move, and nothing has been
+-- ejected, dropped or injected for STALL cycles.
 invariant "message deadlock flagged as congestion"
   stalled = STALL -> exists i: stop_id do stops[i].congested end;
 

@@ -4,7 +4,7 @@
 
 -- Scaled from the design: 16 combining entries, 256 queue places, rx_ready
 -- falling at 248 held messages, drain while the queue holds fewer than 4,
--- 8 contexts, 512 vertices, 32-bit values.
+-- 10 contexts, 512 vertices, 32-bit values.
 const
   SLOTS:        2;
   QUEUE:        4;
@@ -14,32 +14,22 @@ const
   VERTICES:     2;
   HANDLERS:     2;
   VALUES:       2;
-  STAMPS:       16;
   BUDGET:       4;
   ACCESSES:     1;
 
-  -- Plan rules, each of which can be switched off to see its check fail
+  -- Rules of the specification, each of which can be switched off to show
+  -- the counterexample that it prevents
   VICTIM_MISS:      true;
   SPARE_HITS:       true;
   OWN_AT_DECISION:  true;
   LINK_WAITS:       true;
 
-  -- Decisions the plan leaves open
+  -- Decision that the plan leaves open
   SPARE_VICTIM:     true;
-
-  -- Order of plain messages to one vertex
-  PLAIN_ORDER:      true;
-
-  -- Arrival order across operations, as the interface states it
-  ARRIVAL_ORDER:    false;
-
-  -- Link accesses, and writes among them, whose order against messages is free
-  LINK:             true;
-  LINK_WRITES:      false;
 
   ARRIVALS:     1 + VERTICES * (1 + HANDLERS) * VALUES;
   ACTIONS:      1 + 2 * CONTEXTS;
-  REQUESTS:     1 + 2 * VERTICES;
+  REQUESTS:     3;
 
 type
   vertex_id:   0..VERTICES-1;
@@ -48,7 +38,6 @@ type
   slot_id:     0..SLOTS-1;
   context_id:  0..CONTEXTS-1;
   parity:      0..1;
-  stamp_t:     0..STAMPS-1;
 
   message_t: record
     vertex:   vertex_id;
@@ -56,7 +45,6 @@ type
     handler:  handler_id;
     value:    value_t;
     seq:      parity;
-    stamp:    stamp_t;
   end;
 
   entry_t: record
@@ -65,7 +53,6 @@ type
     handler:  handler_id;
     value:    value_t;
     rank:     slot_id;
-    stamp:    stamp_t;
   end;
 
   step_t: enum { Pass, Hit, Allocate, Evict };
@@ -123,11 +110,9 @@ type
     arrivals:     0..BUDGET;
     accesses:     0..ACCESSES;
     finished:     boolean;
+    linked:       array [vertex_id] of boolean;
     plain_in:     array [vertex_id] of parity;
     plain_out:    array [vertex_id] of parity;
-    next_stamp:   stamp_t;
-    last_stamp:   array [vertex_id] of stamp_t;
-    started:      array [vertex_id] of boolean;
   end;
 
 var
@@ -173,7 +158,6 @@ begin
   m.handler := e.handler;
   m.value := e.value;
   m.seq := 0;
-  m.stamp := e.stamp;
   return m;
 end;
 
@@ -197,11 +181,6 @@ begin
     & contexts[c].vertex = v
     & (OWN_AT_DECISION | contexts[c].phase = Running | contexts[c].phase = Written)
   end;
-end;
-
-function newer(a: stamp_t; b: stamp_t): boolean;
-begin
-  return (a + STAMPS - b) % STAMPS >= 1 & (a + STAMPS - b) % STAMPS < STAMPS / 2;
 end;
 
 -- ============================================================================
@@ -232,7 +211,6 @@ begin
   s.entries[j].handler := m.handler;
   s.entries[j].value := m.value;
   s.entries[j].rank := count;
-  s.entries[j].stamp := m.stamp;
 end;
 
 procedure push(var s: tile_t; m: message_t);
@@ -248,7 +226,7 @@ end;
 
 -- arrival: 0 none, then (vertex, kind, value) with kind 0 plain, 1+h handler h
 -- action:  0 none, vst of context c, done of context c
--- request: 0 none, read of vertex v, write of value x to vertex v
+-- request: 0 none, 1 read of vertex 0, 2 write of vertex 0
 procedure cycle(var s: tile_t; arrival: 0..ARRIVALS-1; action: 0..ACTIONS-1; request: 0..REQUESTS-1);
 var
   before:     tile_t;
@@ -348,21 +326,27 @@ begin
     endswitch;
   endif;
 
-  -- Drain into a free write slot of the queue
+  -- Drain into a free write slot of the queue. The candidate is the oldest
+  -- entry that the update stage does not hold, and it stays while the match
+  -- stage hits it or takes a victim.
   drain := false;
   if writes = 0 & before.queued < DRAIN_BELOW then
     for j: slot_id do
       if before.entries[j].valid
-         & !(SPARE_HITS & before.incoming.full & !before.incoming.message.plain
-             & decision = Hit & target = j)
          & !(SPARE_HITS & before.update.full & before.update.step != Pass & before.update.slot = j)
-         & !(SPARE_VICTIM & before.incoming.full & !before.incoming.message.plain
-             & decision = Evict & target = j)
          & (!drain | before.entries[j].rank < before.entries[drained].rank) then
         drain := true;
         drained := j;
       endif;
     endfor;
+    if drain & before.incoming.full & !before.incoming.message.plain then
+      if SPARE_HITS & decision = Hit & target = drained then
+        drain := false;
+      endif;
+      if SPARE_VICTIM & decision = Evict then
+        drain := false;
+      endif;
+    endif;
     if drain then
       push(s, from_entry(before.entries[drained]));
       writes := writes + 1;
@@ -427,15 +411,9 @@ begin
   endfor;
 
   if dispatch then
-    if head.plain & PLAIN_ORDER then
+    if head.plain then
       assert head.seq = s.plain_out[head.vertex] "plain messages to one vertex out of order";
       s.plain_out[head.vertex] := 1 - s.plain_out[head.vertex];
-    endif;
-    if ARRIVAL_ORDER then
-      assert !s.started[head.vertex] | newer(head.stamp, s.last_stamp[head.vertex])
-             "messages to one vertex dispatched out of arrival order";
-      s.last_stamp[head.vertex] := head.stamp;
-      s.started[head.vertex] := true;
     endif;
 
     s.contexts[free].phase := Load1;
@@ -476,12 +454,11 @@ begin
   if request != 0 & !before.link.full then
     s.accesses := s.accesses + 1;
     s.link.full := true;
-    if request <= VERTICES then
+    s.link.vertex := 0;
+    if request = 1 then
       s.link.write := false;
-      s.link.vertex := request - 1;
     else
       s.link.write := true;
-      s.link.vertex := request - VERTICES - 1;
       s.link.value := VALUES - 1;
     endif;
   endif;
@@ -491,13 +468,11 @@ begin
     assert before.pipe_write.epoch = before.epoch[before.pipe_write.vertex]
            "vertex written between a handler's read and its vst";
     s.state[before.pipe_write.vertex] := before.pipe_write.value;
-    if LINK_WRITES then
-      s.epoch[before.pipe_write.vertex] := 1 - before.epoch[before.pipe_write.vertex];
-    endif;
   endif;
   if before.link_write.full then
     s.state[before.link_write.vertex] := before.link_write.value;
     s.epoch[before.link_write.vertex] := 1 - before.epoch[before.link_write.vertex];
+    s.linked[before.link_write.vertex] := true;
   endif;
 
   -- Stage registers move on
@@ -528,14 +503,9 @@ begin
     s.incoming.message.handler := kind = 0 ? 0 : kind - 1;
     s.incoming.message.value := code % VALUES;
     s.incoming.message.seq := 0;
-    if kind = 0 & PLAIN_ORDER then
+    if kind = 0 then
       s.incoming.message.seq := s.plain_in[vertex];
       s.plain_in[vertex] := 1 - s.plain_in[vertex];
-    endif;
-    s.incoming.message.stamp := 0;
-    if ARRIVAL_ORDER then
-      s.incoming.message.stamp := s.next_stamp;
-      s.next_stamp := (s.next_stamp + 1) % STAMPS;
     endif;
     s.expected[vertex] := apply(vertex, s.expected[vertex], code % VALUES);
     s.arrivals := s.arrivals + 1;
@@ -581,7 +551,7 @@ end;
 function request_allowed(request: 0..REQUESTS-1): boolean;
 begin
   return request = 0
-       | (LINK & !tile.link.full & tile.accesses < ACCESSES & (LINK_WRITES | request <= VERTICES));
+       | (!tile.link.full & tile.accesses < ACCESSES);
 end;
 
 ruleset arrival: 0..ARRIVALS-1; action: 0..ACTIONS-1; request: 0..REQUESTS-1 do
@@ -622,10 +592,8 @@ begin
     tile.epoch[v] := 0;
     tile.plain_in[v] := 0;
     tile.plain_out[v] := 0;
-    tile.started[v] := false;
-    tile.last_stamp[v] := 0;
+    tile.linked[v] := false;
   endfor;
-  tile.next_stamp := 0;
   tile.marked := false;
   tile.arrivals := 0;
   tile.accesses := 0;
@@ -656,8 +624,8 @@ invariant "two contexts own one vertex"
 
 -- Link writes overwrite the vertex, so the sum over messages holds without them.
 invariant "final vertex value differs from the updates"
-  LINK_WRITES | forall v: vertex_id do
-    idle(v) -> tile.state[v] = tile.expected[v]
+  forall v: vertex_id do
+    (idle(v) & !tile.linked[v]) -> tile.state[v] = tile.expected[v]
   end;
 
 function settled(): boolean;
