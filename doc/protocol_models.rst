@@ -190,7 +190,7 @@ not seen. The link reaches vertex 0 only, once per run.
 ======
 
 The table gives the results of the final ``make model`` run. Times are wall
-clock on four threads of a shared machine.
+clock on four threads.
 
 .. list-table::
    :header-rows: 1
