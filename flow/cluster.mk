@@ -168,7 +168,7 @@ cluster-check: $(CLUSTER_DIR)/4_place.odb
 # Clock tree to GDS
 # ------------------------------------------------------------------------------
 CLUSTER_LATE_TCL     = $(CLUSTER_SDC) $(SIGNOFF_SDC) flow/cluster/report.tcl $(CLUSTER_MACRO_LIBS) $(TILE_VIEW_FF)
-CLUSTER_CTS_INPUTS   = $(CLUSTER_DIR)/4_place.odb flow/cluster/cts.tcl $(TILE_VIEW_CLOCK) $(CLUSTER_LATE_TCL)
+CLUSTER_CTS_INPUTS   = $(CLUSTER_DIR)/4_place.odb flow/cluster/cts.tcl flow/cluster/scan_restitch.tcl $(TILE_VIEW_CLOCK) $(CLUSTER_LATE_TCL)
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_DIR)/5_cts.odb flow/cluster/route.tcl $(CLUSTER_LATE_TCL)
 CLUSTER_ECO_INPUTS   = $(CLUSTER_DIR)/6_route.odb $(CLUSTER_DIR)/6_route.spef flow/cluster/eco.tcl $(CLUSTER_LATE_TCL)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_DIR)/7_eco.odb flow/cluster/final.tcl $(CLUSTER_LATE_TCL)

@@ -238,6 +238,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/scan_restitch.tcl
+
+# ------------------------------------------------------------------------------
 # Port budgets on the tree
 # ------------------------------------------------------------------------------
 # The port delays count from the mean clock arrival at the flops, which only

@@ -253,21 +253,73 @@ for {set t 0} {$t < 8} {incr t} {
 # ------------------------------------------------------------------------------
 # Regions
 # ------------------------------------------------------------------------------
-# Each ring stop holds the free part of its tile's column beside the SRAM row,
-# from the band between the SRAM rows up to the tile's stop pins, since the
-# stop turns the tile's rx_ready into rx_valid within half a cycle. The link
-# and register block hold the band at the centre, across the clock trunk that
-# comes down the middle channel. Every region is one box: the placer takes a
-# region of several boxes as their bounding box.
+# Over the SRAM rows only the band between them and M6 carry signals across
+# the spine, and every return bus from the four tiles of one half crosses a
+# row there. The link and register block therefore stand in the open spine
+# east of the middle channel, where the trunk comes down, and not in the band.
+# Each ring stop holds the rest of its column's free side, next to its tile.
+# Every region is one box: the placer takes a region of several boxes as their
+# bounding box.
 set band_low   [expr {$tile_height + $sram_height}]
 set band_high  [expr {$die_height - $tile_height - $sram_height}]
 set centre_x   [expr {$die_width / 2}]
+set centre_y   [expr {$die_height / 2}]
 
-proc cells_matching {pattern} {
+# Synthesis keeps the unit in the names of registers alone. Each unnamed
+# cell joins the unit that most of its neighbours belong to, so that a unit's
+# logic is fenced with its registers rather than strung out between them.
+# Nets of wide fanout (clock, resets, enables) say nothing about the unit.
+set owner [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_stop([0-7])\.} $name -> t]} {
+    dict set owner $name stop$t
+  } elseif {[regexp {^u_(link|reg)\.} $name]} {
+    dict set owner $name centre
+  }
+}
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![string match u_* [$inst getName]]} {
+    lappend unnamed $inst
+  }
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set joined 0
+  foreach inst $unnamed {
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {[dict exists $owner $other_name]} {
+          dict incr votes [dict get $owner $other_name]
+        }
+      }
+    }
+    if {![dict size $votes]} {
+      continue
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set name [$inst getName]
+    if {![dict exists $owner $name] || [dict get $owner $name] ne $best} {
+      dict set owner $name $best
+      incr joined
+    }
+  }
+  if {$joined == 0} {
+    break
+  }
+}
+
+proc unit_cells {unit} {
   set found {}
-  foreach inst [$::block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      lappend found $inst
+  dict for {name owner} $::owner {
+    if {$owner eq $unit} {
+      lappend found [$::block findInst $name]
     }
   }
   return $found
@@ -296,9 +348,9 @@ proc fence {name insts box} {
     [expr {100.0 * [cell_area $insts] / $room}]]
 }
 
-# stops: the column's free side of its SRAM row, the wider if there are two
-set stop_boxes {}
-for {set t 0} {$t < 8} {incr t} {
+# free side of each column: the wider of the two beside its SRAM row
+set free_sides {}
+for {set t 0} {$t < 8} {incr t 2} {
   set x0 [expr {max(($t / 2) * $tile_pitch, $margin)}]
   set x1 [expr {min(($t / 2) * $tile_pitch + $tile_width, $die_width - $margin)}]
   set row_x0 $x1
@@ -315,31 +367,70 @@ for {set t 0} {$t < 8} {incr t} {
     set x0 $row_x1
   }
   if {$x1 - $x0 < [to_dbu 14.0]} {
-    error "floorplan.tcl: tile $t leaves its stop [um [expr {$x1 - $x0}]] um beside its SRAM row"
+    error "floorplan.tcl: column [expr {$t / 2}] leaves [um [expr {$x1 - $x0}]] um beside its SRAM row"
   }
-  if {$t % 2 == 0} {
-    set box [list $x0 $band_high $x1 $north_y]
-  } else {
-    set box [list $x0 $tile_height $x1 $band_low]
-  }
-  lappend stop_boxes $box
-  fence stop$t [cells_matching "^u_stop$t\\."] $box
+  lappend free_sides [list $x0 $x1]
 }
 
-# centre: the band between the two middle stops, across the trunk
-set centre_low  0
-set centre_high $die_width
-foreach box $stop_boxes {
-  lassign $box x0 y0 x1 y1
-  if {$x1 <= $centre_x} {
-    set centre_low [expr {max($centre_low, $x1)}]
-  } elseif {$x0 >= $centre_x} {
-    set centre_high [expr {min($centre_high, $x0)}]
-  } else {
-    error "floorplan.tcl: a stop region covers the die centre"
+# centre: the free side nearest the middle channel, at 35% of its cells, on
+# the spine's centre line
+set link_cells [unit_cells centre]
+set nearest ""
+foreach side $free_sides {
+  lassign $side x0 x1
+  set distance [expr {min(abs($x0 - $centre_x), abs($x1 - $centre_x))}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance $x0 $x1]
   }
 }
-fence centre [cells_matching {^u_(link|reg)\.}] [list $centre_low $band_low $centre_high $band_high]
+lassign $nearest -> centre_x0 centre_x1
+set centre_height [expr {round([cell_area $link_cells] / 0.5 / ($centre_x1 - $centre_x0))}]
+set centre_height [expr {max($centre_height, $band_high - $band_low)}]
+set centre_y0 [expr {$centre_y - $centre_height / 2}]
+set centre_y1 [expr {$centre_y0 + $centre_height}]
+set stop_room [to_dbu 20.0]
+if {$centre_y0 - $tile_height < $stop_room || $north_y - $centre_y1 < $stop_room} {
+  error "floorplan.tcl: the centre region ([um $centre_height] um high) leaves its stops under [um $stop_room] um"
+}
+
+for {set t 0} {$t < 8} {incr t} {
+  lassign [lindex $free_sides [expr {$t / 2}]] x0 x1
+  if {$x0 == $centre_x0} {
+    set low  $centre_y0
+    set high $centre_y1
+  } else {
+    set low  $band_low
+    set high $band_high
+  }
+  if {$t % 2 == 0} {
+    set box [list $x0 $high $x1 $north_y]
+  } else {
+    set box [list $x0 $tile_height $x1 $low]
+  }
+  fence stop$t [unit_cells stop$t] $box
+}
+fence centre $link_cells [list $centre_x0 $centre_y0 $centre_x1 $centre_y1]
+
+# ------------------------------------------------------------------------------
+# Band over the SRAM rows
+# ------------------------------------------------------------------------------
+# Along each SRAM row the band between the two rows carries the buses to the
+# far tiles on M2 and M4, which the rows block. Cells placed there would take
+# those tracks for their own pins, so the band is a soft blockage: global
+# placement keeps out, and legalization may still put a tie or buffer there.
+for {set t 0} {$t < 8} {incr t 2} {
+  set row_x0 $die_width
+  set row_x1 0
+  foreach sram $sram_rows {
+    if {[lindex $sram 0] == $t} {
+      set row_x0 [expr {min($row_x0, [lindex $sram 1] - $access)}]
+      set row_x1 [expr {max($row_x1, [lindex $sram 3])}]
+    }
+  }
+  set blockage [odb::dbBlockage_create $block $row_x0 $band_low $row_x1 $band_high]
+  $blockage setSoft
+  puts [format "  band blockage (%.3f, %.3f) (%.3f, %.3f)" [um $row_x0] [um $band_low] [um $row_x1] [um $band_high]]
+}
 
 # ------------------------------------------------------------------------------
 # Routing layers
