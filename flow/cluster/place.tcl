@@ -47,6 +47,59 @@ foreach net [$block getNets] {
 puts "Tile to SRAM nets held unbuffered: $direct"
 
 # ------------------------------------------------------------------------------
+# Nets to several tiles
+# ------------------------------------------------------------------------------
+# The link's and the register block's 128 outputs to the tiles each reach all
+# eight tile pins. Buffered as one net, their tree ran out and back along the
+# spine (800 um of buffers for a tile 280 um away) and missed by 154 ps. Each
+# column's two tiles now take such a net through a buffer of their own on the
+# spine's centre line, so the net that repair buffers runs straight along it.
+set column_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$vt_tag]
+set die         [$block getDieArea]
+set spine_y     [expr {([$die yMin] + [$die yMax]) / 2}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driven  0
+  set columns [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } elseif {[[$inst getMaster] getName] eq "gpc_tile" && [$iterm isInputSignal]} {
+      regexp {u_tile([0-7])} [$inst getName] -> tile
+      dict lappend columns [expr {$tile / 2}] $iterm
+    }
+  }
+  if {!$driven || [dict size $columns] < 2} {
+    continue
+  }
+  dict for {column iterms} $columns {
+    set x 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found px py
+      incr x $px
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set name "[$net getName]_column$column"
+    set leaf [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $column_cell $name]
+    $buffer setLocation $x $spine_y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+  }
+  incr split
+}
+puts "Nets to several tiles split by column: $split"
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 # The spine is sparsely filled, so a moderate density keeps each unit's cells
