@@ -65,6 +65,17 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+# A queued message keeps its flit's layout in the 64-bit queue word, but the
+# combine operation (flit bits 59:58) has done its work in the combining buffer
+# before the message is queued, so dispatch never reads it back.
+[[allow]]
+what   = "unread_input"
+names  = ["mq0_rdata[58]", "mq0_rdata[59]", "mq1_rdata[58]", "mq1_rdata[59]"]
+reason = "the combine operation is used before the queue and not read back from it"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

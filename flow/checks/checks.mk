@@ -55,7 +55,7 @@ POWER_VCD           ?= $(CHECKS_OUT)/power/workload.vcd
 POWER_LOG           := $(CHECKS_OUT)/power/workload.log
 
 # ------------------------------------------------------------------------------
-# Helpers
+# Make functions
 # ------------------------------------------------------------------------------
 # $(call check_pnr,SCRIPT,LOG NAME,ENVIRONMENT): the place-and-route tool runs
 # a check script; its result lines are shown and its log kept.

@@ -33,8 +33,21 @@ foreach corner {SS FF} {
   set hold_miss  [expr {$hold_miss  || [worst_slack -min -corner $corner] < 0}]
 }
 
-if {!$setup_miss && !$hold_miss} {
-  puts "ECO: setup and hold are met at SS and FF, the routed layout stands"
+# Routed detours can leave a long net over the slew limit that placement
+# estimates met. The scan enable tree is constant in both modes, so the timer
+# sees no edge on it, but sign-off holds it to the limits as well: its case
+# analysis is lifted while slew and capacitance are counted and repaired.
+unset_case_analysis [get_ports scan_en]
+set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set slew_miss   [expr {$slew_misses > 0}]
+puts "ECO: $slew_misses slew and capacitance misses"
+
+if {!$slew_miss} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+if {!$setup_miss && !$hold_miss && !$slew_miss} {
+  puts "ECO: setup, hold, slew and capacitance are met at SS and FF, the routed layout stands"
   write_db  $::env(CLUSTER_DIR)/7_eco.odb
   write_def $::env(CLUSTER_DIR)/7_eco.def
   file copy -force $::env(CLUSTER_DIR)/6_route.spef $::env(CLUSTER_DIR)/7_eco.spef
@@ -67,6 +80,10 @@ foreach net [$block getNets] {
 # Only what misses is mended, so hold is repaired without the flow's margin.
 remove_fillers
 global_route -start_incremental
+if {$slew_miss} {
+  repair_design
+}
+set_case_analysis 0 [get_ports scan_en]
 if {$setup_miss} {
   repair_timing -setup
 }
