@@ -4,9 +4,9 @@
 
 .DEFAULT_GOAL := all
 
-# CI routes the tile and places the cluster, so those netlists are the last.
+# CI routes both levels, so the final netlists are the last.
 TILE_EQUIV_STAGE    ?= final
-CLUSTER_EQUIV_STAGE ?= 4_place
+CLUSTER_EQUIV_STAGE ?= final
 
 include tools/tools.mk
 include flow/tile.mk
@@ -26,18 +26,18 @@ all: place
 
 place: tile-place cluster-place
 
-views: tile-views
+views: tile-views cluster-views
 
 # ------------------------------------------------------------------------------
 # Sign-off groups run by CI
 # ------------------------------------------------------------------------------
 # bench: the testbench and its mutants on the RTL, at both levels (the tile is
 # tested where it stands in the cluster); early: constraints and taps on each
-# level's placed layout. CI routes the tile and places the cluster, the last
-# stage that the cluster's flow reaches so far.
+# level's placed layout; layout: the routed layout of each level, held to its
+# pending list.
 CI_BENCH_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: signoff-bench signoff-early floorplan-checks ci-flow ci test signoff
+.PHONY: signoff-bench signoff-early signoff-layout floorplan-checks ci-flow ci test signoff
 signoff-bench:
 	$(SIGNOFF) run signoff/gpc_tile.toml --only $(CI_BENCH_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_tile_bench
 	$(SIGNOFF) run signoff/gpc_cluster.toml --only $(CI_BENCH_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_cluster_bench
@@ -48,17 +48,24 @@ signoff-early: tile-place cluster-place
 
 floorplan-checks: tile-check cluster-check
 
-ci-flow: tile-final tile-views cluster-place
+ci-flow: tile-final tile-views cluster-final
+
+# the routed layouts: constraints, macros, supplies, routing and slack
+CI_LAYOUT_CHECKS ?= lock,sdc,constrained,exceptions,macros,grid,routing,slack
+
+signoff-layout: ci-flow
+	$(SIGNOFF) run signoff/gpc_tile.toml --only $(CI_LAYOUT_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_tile_layout
+	$(SIGNOFF) run signoff/gpc_cluster.toml --only $(CI_LAYOUT_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_cluster_layout
 
 # the README's test command
-ci: checks-selftest signoff-bench ci-flow floorplan-checks signoff-early equiv equiv-selftest
+ci: checks-selftest signoff-bench ci-flow floorplan-checks signoff-early signoff-layout equiv equiv-selftest
 
 test: ci
 
 # ------------------------------------------------------------------------------
 # Full sign-off of both levels, outside CI
 # ------------------------------------------------------------------------------
-signoff: tile-final tile-views cluster-place
+signoff: tile-final tile-views cluster-final cluster-views
 	$(SIGNOFF) run signoff/gpc_tile.toml
 	$(SIGNOFF) run signoff/gpc_cluster.toml
 	$(MAKE) checks

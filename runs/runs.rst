@@ -82,3 +82,75 @@ sources that were committed later in the stated commit.
      - 31,891
      - 6,159
      - :doc:`tile_first_layout`
+   * - T5
+     - 1e87537 (clean checkout)
+     - tile, 10 contexts
+     - routed, filled, GDS
+     - +3.8
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 35,001
+     - 6,762
+     - :doc:`tile_first_layout`
+   * - C2
+     - 2bcc88f
+     - cluster, top scan
+     - placement
+     - -9.7
+     - -36.2
+     - -1.5 (ideal clocks)
+     - --
+     - --
+     - 35,006
+     - 5,861
+     - :doc:`cluster_first_route`
+   * - C3
+     - eb56e63
+     - cluster, regions kept
+     - clock tree, global route
+     - -11.0
+     - --
+     - +6.0
+     - 17,778
+     - --
+     - --
+     - --
+     - :doc:`cluster_first_route`
+   * - C4
+     - 9d1e1ce
+     - cluster, centre moved
+     - clock tree, global route
+     - +15.2
+     - 0
+     - +6.0
+     - 32
+     - --
+     - 31,961
+     - 5,804
+     - :doc:`cluster_first_route`
+   * - C5
+     - b0c149a
+     - cluster, new tile views
+     - clock tree, detailed route stopped
+     - -154.3
+     - -3,435
+     - +7.0
+     - 32
+     - 27,925 (iteration 12)
+     - 35,596
+     - 6,305
+     - :doc:`cluster_first_route`
+   * - C6
+     - 2367c4b
+     - cluster, nets split by column
+     - clock tree
+     - +30.1
+     - 0
+     - +7.2
+     - 32
+     - --
+     - 33,370
+     - 5,865
+     - :doc:`cluster_first_route`

@@ -22,23 +22,30 @@ source [file dirname [info script]]/report.tcl
 # Global route
 # ------------------------------------------------------------------------------
 # M1 holds the cells' pins and rails, so signals start on M2. The tiles'
-# abstracts block M1 to M6, so over a tile only M7 is open. A quarter of every
-# layer is held back, as in the tile.
+# abstracts block M1 to M6, so over a tile only M7 is open. A quarter of M2 to
+# M4 is held back, as in the tile. With a quarter held back above too, the
+# only overflow (44 tracks) lay in the gcells of pins: the tiles' M5 pins at
+# the SRAM rows' ends and the cluster's M7 pins at the north and south edges.
+# Those layers lose a tenth only.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+
+# The 32 tracks of overflow that remain lie in pin gcells alone: the die-edge
+# M7 pins over the tiles, where no layer runs across, and the tiles' M5 pins
+# beside the SRAM rows. Detailed routing takes them on, and its DRC count
+# decides; the overflow stays an open item of the floorplan.
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose -allow_congestion
 
 # ------------------------------------------------------------------------------
-# Repair on the global routes
+# No repair on the global routes
 # ------------------------------------------------------------------------------
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 6
-detailed_placement
-global_route -end_incremental
-
+# On the cluster's global routes the estimate read 8,983 long wires, and repair
+# put in 20,334 buffers and then found setup at -974 ps, where the tree stage
+# had +30 ps. Its new cells took the second global route to 93,564 tracks of
+# overflow, and incremental rerouting of the same repairs gave the detailed
+# router 575,205 violations. The layout is therefore routed as the tree stage
+# left it, and the ECO stage repairs what extraction shows.
 estimate_parasitics -global_routing
 cluster_timing_report grt
 report_wire_length -summary -global_route > $reports/grt_wire_length.rpt

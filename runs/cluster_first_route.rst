@@ -1,0 +1,107 @@
+===========================================
+ Cluster: scan, clock tree and first route
+===========================================
+
+These runs took the cluster from placement without scan to its first routed
+layout, on the routed tile's views (ten contexts). Slack is in ps, setup at SS
+and hold at FF; runs C2 to C6 of the run table.
+
+1 Scan flops lost their regions (C2, C3)
+========================================
+
+The top's 8,393 flops were swapped for scan flops after the power grid, and
+three chains were stitched after global placement (two on ``clk``, one on
+``reg_clk``). The floorplan check then passed with 35 of 35 chains traced,
+but placed setup fell to -9.7 ps and after the tree to -84.9 ps, all on paths
+from the ring stops to the tiles' ``rx_flit`` pins. The stops' registers lay
+up to 240 um from their regions:
+
+::
+
+   u_stop0.buffer_head[3]   placed at (238.7, 143.6)
+   region stop0             (1.1, 139.6) to (49.9, 181.6)
+
+The swap makes a new instance for each flop, and the new instance belonged
+to no region. With the old instance's group kept, placed setup was +36.7 ps
+and +-11.0 ps after the tree (C3).
+
+2 Link and register block over the SRAM band (C3, C4)
+=====================================================
+
+The first global route overflowed by 17,778 tracks, 10,821 of them on M6,
+in the second column, where the centre region (link and register block, 2,348
+cells) filled the 14 um band between the two SRAM rows. Over a row only M5
+and M6 carry signals, and every bus from that region to a far tile crossed a
+row there. The region was moved to the free side of the third column, east of
+the middle channel and centred on the spine, the band became a soft
+blockage, and cells without a unit name join the unit of most of their
+neighbours. Overflow fell to 44 tracks, all in gcells of pins: the cluster's
+M7 pins at the north and south edges, over the tiles, and the tiles' M5
+pins at the east ends of the SRAM rows. Holding back a tenth of M5 to M7
+instead of a quarter left 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Centre region
+     - Placed WNS
+     - WNS after tree
+     - Overflow
+   * - C3
+     - band between SRAM rows
+     - +36.7
+     - -11.0
+     - 17,778
+   * - C4
+     - free side of third column
+     - +20.9
+     - +15.2
+     - 44 (32 with less held back above M4)
+
+3 Scan hold buffers (C4)
+========================
+
+With the chains stitched by place alone, hold repair after the tree added
+6,128 buffers (7.8% of cell area, over the limit of 7%), 4,088 of them on SI
+pins: a chain changed clock leaf at nearly every stage, and each step to a
+later-clocked flop needed padding. After the tree the top's chains are now
+regrouped by clock leaf, in the order in which the serpentine first reached
+each leaf (411, 397 and 6 leaf changes). Hold buffers fell to 1,618 (2.3%).
+
+4 Nets to all eight tiles (C5, C6)
+==================================
+
+A rerun on tile views with the scan enable slew repair (C5) placed at
+-92.7 ps and reached -154.3 ps after the tree, on the link's write data to
+the west column's tiles. The register ``u_link.issue_wdata[58]`` drives all
+eight tiles, and repair buffered the net as one tree that ran west to x =
+45 um, back east to x = 270 um and west again to the pin at x = 16 um, 35
+buffers for a tile 280 um away. The earlier run of the same floorplan had
+met by chance. The 128 nets that reach all eight tiles are now split by
+column before placement: each column's two tiles take the net through a
+buffer on the spine's centre line, so the net that repair buffers runs
+straight along the spine (C6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS
+     - WNS after tree
+     - Hold after tree
+     - Hold buffers
+   * - C5
+     - -92.7
+     - -154.3
+     - +7.0
+     - 2.3%
+   * - C6
+     - +32.5
+     - +30.1
+     - +7.2
+     - 2.35%
+
+The detailed route of C5 was stopped at its 12th iteration with 27,925
+violations, most of them M6 shorts (37,520 at the 10th), because its
+placement was superseded.

@@ -1,0 +1,23 @@
+name,figure,value
+gpc_tile,bench_accept_rate,1
+gpc_tile,bench_busy1_end_ns,6296.8
+gpc_tile,bench_busy1_start_ns,4307
+gpc_tile,bench_cycles,19611
+gpc_tile,bench_idle_end_ns,4216
+gpc_tile,bench_idle_start_ns,3124
+gpc_tile,bench_ipc_busy,1
+gpc_tile,bench_ipc_two_ready,0.4003
+gpc_tile,bench_peak_end_ns,10766.8
+gpc_tile,bench_peak_start_ns,8878
+gpc_tile,cell_area_um2,6762.48
+gpc_tile,core_area_um2,9963.97
+gpc_tile,die_area_um2,10409.3
+gpc_tile,excepted_endpoints,0
+gpc_tile,exceptions,2
+gpc_tile,hold_slack_ns,0.003523
+gpc_tile,period_ns,0.909
+gpc_tile,power_mw,4.34537
+gpc_tile,setup_slack_ns,0.009169
+gpc_tile,synth_cells,25415
+gpc_tile,timed_endpoints,47282
+gpc_tile,wire_length_um,210339
