@@ -118,6 +118,70 @@ global_placement -incremental -density 0.6
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$vt_tag/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_$vt_tag/H
 
+# An SRAM's pins stand on its west edge, in the access channel, which has no
+# rows. A tie cell for each of its 64 write-mask pins was legalized up to 30 um
+# away, and the 64 nets crowded into the pins' M4 tracks from around the macro
+# (1,800 routing violations at the regfiles). Each SRAM's tied pins of one
+# value share a single tie cell instead, so one net reaches its edge. Repair
+# after the tree split such nets again, so they are held as they are.
+set dbu   [$block getDbUnitsPerMicron]
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "gpc_tile"} {
+    lappend srams $inst
+  }
+}
+set merged 0
+foreach inst $srams {
+  set keep [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set tie ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+        set tie [$other getInst]
+      }
+    }
+    if {$tie eq "" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set value [[$tie getMaster] getName]
+    if {![dict exists $keep $value]} {
+      dict set keep $value $net
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [dict get $keep $value]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr merged
+  }
+
+  # The kept tie stands in the rows just off the SRAM's end that faces the
+  # spine's centre, at its pin edge, and no later repair splits its net again.
+  # The channel beside the pins has no rows.
+  set box [$inst getBBox]
+  set pin_x [$box xMin]
+  if {[$inst getOrient] eq "MX"} {
+    set tie_y [expr {[$box yMax] + round(3.0 * $dbu)}]
+  } else {
+    set tie_y [expr {[$box yMin] - round(3.0 * $dbu)}]
+  }
+  dict for {value net} $keep {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        [$other getInst] setLocation $pin_x $tie_y
+      }
+    }
+    $net setDoNotTouch 1
+  }
+}
+puts "SRAM tie cells merged away: $merged"
+
 # ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
