@@ -345,7 +345,7 @@ by a step of a testbench run, listed below.
      - The oldest entry drains in the cycle in which the match stage takes it
        as victim
      - ``combine``, ``murphi_tile_drain_victim`` (full buffer and queue at
-       four, misses at 32 offsets after dispatch is enabled)
+       four, misses at 10 offsets, counted from a register-clock edge, after dispatch is enabled)
    * - ``murphi_tile_late_owner``
      - A message is dispatched while the owner of its vertex is still loading
      - ``ownership``, O1 from the queue head
