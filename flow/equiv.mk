@@ -69,11 +69,12 @@ $(EQUIV_DIR)/netlists/gpc_cluster_%.v: $(CLUSTER_DIR)/%.odb tools/equiv_netlist.
 # and SRAM is compared at its pins. The cluster's clocks are asynchronous, so
 # glitches are not judged there.
 #
-# The synthesis stages may be given as hints (TILE_EQUIV_HINTS=build/tile/synth/stages).
-# They help only when they come from the synthesis that the layout was built
-# from. Stages of a later synthesis left the tile undecided after 16 minutes,
-# so none are given.
-TILE_EQUIV_HINTS    ?=
+# The synthesis stages serve as hints. They help only when they come from the
+# synthesis that the layout was built from, which the flow's sums ensure.
+# Without them the routed tile after its slew ECO was undecided after 1,045 s,
+# and with them proved equal in 13 s. Stages of a later synthesis once left
+# the tile undecided after 16 minutes.
+TILE_EQUIV_HINTS    ?= $(wildcard $(TILE_DIR)/synth/stages)
 CLUSTER_EQUIV_HINTS ?=
 
 TILE_EQUIV_SETTINGS     = TOP=gpc_tile FILES="$(TILE_EQUIV_RTL)" LIBS="$(EQUIV_LIBS)" \

@@ -105,3 +105,31 @@ straight along the spine (C6).
 The detailed route of C5 was stopped at its 12th iteration with 27,925
 violations, most of them M6 shorts (37,520 at the 10th), because its
 placement was superseded.
+
+5 Routing does not close (C7)
+=============================
+
+Repair on the global routes read 8,983 long wires, added 20,334 buffers and
+then found -974 ps, where the tree stage had +30 ps on the same layout. Its
+cells took a second global route to 93,564 tracks of overflow, and rerouting
+the repair incrementally gave the detailed router 575,205 violations in its
+first pass. Without that repair the global routes time at -2.2 ps (SS) and
+-11.8 ps hold (FF), and the detailed router starts near 3,000 violations.
+
+The detailed route then stops after 11 rounds with 3,444 violations, and
+extraction refuses the layout (576 shorts). Most are on M4 at the pin edges
+of the regfiles in the first three columns:
+
+::
+
+   M4 in the spine      2,532   (regfiles of columns 0 to 2: 222, 621, 253,
+                                 618, 211, 623 by 5 um of x)
+   M6 at the tile edges   490
+   regfiles of column 3     2
+
+Each SRAM's 64 write-mask pins first had a tie cell each, legalized up to
+30 um away; one tie per SRAM and value removed those nets from the pin edge
+but left the count near 3,500. The SRAMs' own M5 straps lie at the same
+place over every regfile, so they are not what differs between the columns.
+The cause is open. The layout therefore has no GDS, views or full sign-off
+yet, and CI takes the cluster through its clock tree.

@@ -154,3 +154,27 @@ sources that were committed later in the stated commit.
      - 33,370
      - 5,865
      - :doc:`cluster_first_route`
+   * - C7
+     - 41017c7 (flow of 052fe0d and later)
+     - cluster, register-port fix, one tie per SRAM
+     - detailed route (does not close)
+     - +28.2 (after tree)
+     - 0
+     - +7.6 (after tree)
+     - 32
+     - 3,444
+     - 33,755
+     - 5,898
+     - :doc:`cluster_first_route`
+   * - S1
+     - 19904b3
+     - tile, full sign-off
+     - SIGNOFF PASS
+     - +9.2
+     - 0
+     - +3.5
+     - --
+     - 0 (deck)
+     - --
+     - 6,762
+     - runs/signoff/tile_S1.txt
