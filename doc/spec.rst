@@ -693,6 +693,15 @@ Either padding would cost 9 to 13% of the top's cell area. At 120 ps early
 both checks pass with few buffers, and the padding that remains goes inside
 the tile through the minimum output delay of its ``vs`` and ``mq`` ports.
 
+Each tile's four SRAMs share one tap: a chain of buffers beside them that ends
+in one driver beside each SRAM's clock pin. The aim is the tile pin's arrival
+plus the tile's mean insertion, which its slow timing view records (191.7 ps
+in the current tile), less 120 ps. The chain starts on the tile pin's net and
+moves one level up the tree while the SRAMs would be later than the aim, then
+gains delay stages while they are earlier, and the last stage's threshold
+trims the step. In the first routed cluster the eight taps came within 11 ps
+of their aims.
+
 7.3 Tile port budgets
 ---------------------
 
