@@ -78,8 +78,9 @@ rule utilization [expr {$utilization <= [dict get $target utilization_pct]}] \
 # ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
-# No standard cell may leave the core or touch a macro, its halo or a
-# placement blockage.
+# No standard cell may leave the core or touch a macro, its halo or a hard
+# placement blockage. A soft blockage only keeps global placement out, and
+# legalization and repair may put cells there, so it is no keep-out.
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -92,6 +93,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend keepouts [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
