@@ -2,7 +2,10 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ------------------------------------------------------------------------------
 # CHECK_DB names the database and CHECK_LEVEL the level (tile or cluster). Every
-# failed rule is printed, and the run ends with exit code 1.
+# failed rule is printed, and the run ends with exit code 1. With CHECK_STAGE
+# set to tree, the database is the one after the clock tree, where the chains
+# have been stitched again by clock leaf; its utilization holds the tree and
+# hold buffers, so that rule is judged on the placed database alone.
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -16,6 +19,7 @@ set targets {
     supply_layer    M6
     chains          4
     balanced        1
+    chain_reach     10
     clock_edge      bottom
     pins            {clk bottom * bottom}
     macros          {}
@@ -26,6 +30,7 @@ set targets {
     supply_layer    M9
     chains          35
     balanced        0
+    chain_reach     {}
     clock_edge      top
     pins            {ring_in_* left ring_out_* right clk top rst_n top fabric_rst_n top
                      cluster_id* top net_* top reg_* bottom scan_* bottom}
@@ -72,8 +77,15 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $area / (double([$core dx]) * [$core dy])}]
 rule placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
-rule utilization [expr {$utilization <= [dict get $target utilization_pct]}] \
-  [format "%.1f%% of the core, at most %d%%" $utilization [dict get $target utilization_pct]]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage eq "placed"} {
+  rule utilization [expr {$utilization <= [dict get $target utilization_pct]}] \
+    [format "%.1f%% of the core, at most %d%%" $utilization [dict get $target utilization_pct]]
+} elseif {$stage eq "tree"} {
+  puts [format "note  %-22s %.1f%% of the core after the tree, judged on the placed database" utilization $utilization]
+} else {
+  error "check_floorplan.tcl: unknown stage $stage"
+}
 
 # ------------------------------------------------------------------------------
 # Keep-outs
@@ -278,8 +290,23 @@ proc next_step {net} {
   return $steps
 }
 
+# distance in microns from a flop to the edge that holds a port's pin, since
+# the scan pins share one edge with the other pins and a chain's ends are
+# held to that edge rather than to its own pin
+proc pin_distance {inst port} {
+  set box [$inst getBBox]
+  set pin [lindex [[lindex [[$::block findBTerm $port] getBPins] 0] getBoxes] 0]
+  if {[edge_of $pin] in {bottom top}} {
+    set distance [expr {abs(([$box yMin] + [$box yMax]) - ([$pin yMin] + [$pin yMax])) / 2.0}]
+  } else {
+    set distance [expr {abs(([$box xMin] + [$box xMax]) - ([$pin xMin] + [$pin xMax])) / 2.0}]
+  }
+  return [expr {$distance / $::dbu}]
+}
+
 set lengths {}
 set broken {}
+set reach {}
 set chains [dict get $target chains]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -289,6 +316,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set net [$port getNet]
   set length 0
+  set first ""
   set last ""
   set end ""
   while {$net ne "NULL"} {
@@ -301,7 +329,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     switch $kind {
       flop {
         dict incr flops [$object getName]
+        if {$length == 0} {
+          set first $object
+        }
         set last [$object getName]
+        set last_flop $object
         incr length
       }
       block {
@@ -319,6 +351,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[string match {*stage\[0\]*} [string map {\\ {}} $last]]} {
     lappend broken "chain $chain ends on the first synchronizer stage $last"
   }
+  if {$first ne "" && $length < 1000000} {
+    lappend reach [pin_distance $first "scan_in\[$chain\]"] [pin_distance $last_flop "scan_out\[$chain\]"]
+  }
   lappend lengths $length
 }
 
@@ -333,6 +368,15 @@ dict for {name seen} $flops {
 }
 rule chains [expr {![llength $broken] && $missing == 0 && $twice == 0}] \
   "[llength $lengths] of $chains traced, $missing flops in none, $twice in two [lrange $broken 0 2]"
+if {[dict get $target chain_reach] eq ""} {
+  puts "note  chain_ends             not held: the top's chains gather its flops from the whole die"
+} elseif {[llength $reach]} {
+  set farthest [tcl::mathfunc::max {*}$reach]
+  rule chain_ends [expr {$farthest <= [dict get $target chain_reach]}] \
+    [format "first and last flops at most %.1f um from the scan pins' edge, limit %d um" $farthest [dict get $target chain_reach]]
+} else {
+  rule chain_ends 0 "no chain of flops traced"
+}
 if {[dict get $target balanced] && [llength $lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   rule chain_lengths [expr {$spread <= 1}] "lengths $lengths"

@@ -161,14 +161,16 @@ $(CLUSTER_DIR)/4_place.png: $(CLUSTER_DIR)/4_place.odb flow/cluster/image.tcl
 # Floorplan and scan targets of the placed cluster
 # ------------------------------------------------------------------------------
 .PHONY: cluster-check
-cluster-check: $(CLUSTER_DIR)/4_place.odb
+# the placed database, and the chains as stitched again after the tree
+cluster-check: $(CLUSTER_DIR)/4_place.odb $(CLUSTER_DIR)/5_cts.odb
 	@CHECK_LEVEL=cluster CHECK_DB=$(CLUSTER_DIR)/4_place.odb $(PNR) flow/check_floorplan.tcl
+	@CHECK_LEVEL=cluster CHECK_STAGE=tree CHECK_DB=$(CLUSTER_DIR)/5_cts.odb $(PNR) flow/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree to GDS
 # ------------------------------------------------------------------------------
 CLUSTER_LATE_TCL     = $(CLUSTER_SDC) $(SIGNOFF_SDC) flow/cluster/report.tcl $(CLUSTER_MACRO_LIBS) $(TILE_VIEW_FF)
-CLUSTER_CTS_INPUTS   = $(CLUSTER_DIR)/4_place.odb flow/cluster/cts.tcl flow/cluster/scan_restitch.tcl $(TILE_VIEW_CLOCK) $(CLUSTER_LATE_TCL)
+CLUSTER_CTS_INPUTS   = $(CLUSTER_DIR)/4_place.odb flow/cluster/cts.tcl flow/scan_restitch.tcl $(TILE_VIEW_CLOCK) $(CLUSTER_LATE_TCL)
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_DIR)/5_cts.odb flow/cluster/route.tcl $(CLUSTER_LATE_TCL)
 CLUSTER_ECO_INPUTS   = $(CLUSTER_DIR)/6_route.odb $(CLUSTER_DIR)/6_route.spef flow/cluster/eco.tcl $(CLUSTER_LATE_TCL)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_DIR)/7_eco.odb flow/cluster/final.tcl $(CLUSTER_LATE_TCL)

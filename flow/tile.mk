@@ -118,14 +118,16 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/place.sum
 	@echo "tile: placement"
 	@$(call tile_run,$(TILE_ENV) $(PNR) flow/tile/place.tcl,$(TILE_DIR)/logs/4_place.log)
 
-tile-check: $(TILE_DIR)/4_place.odb
+# the placed database, and the chains as stitched again after the tree
+tile-check: $(TILE_DIR)/4_place.odb $(TILE_DIR)/5_cts.odb
 	@CHECK_LEVEL=tile CHECK_DB=$(TILE_DIR)/4_place.odb $(PNR) flow/check_floorplan.tcl
+	@CHECK_LEVEL=tile CHECK_STAGE=tree CHECK_DB=$(TILE_DIR)/5_cts.odb $(PNR) flow/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree to GDS
 # ------------------------------------------------------------------------------
 TILE_LATE_TCL     := $(TILE_SDC) $(SIGNOFF_SDC) flow/tile/report.tcl
-TILE_CTS_INPUTS   := $(TILE_DIR)/4_place.odb flow/tile/cts.tcl $(TILE_LATE_TCL)
+TILE_CTS_INPUTS   := $(TILE_DIR)/4_place.odb flow/tile/cts.tcl flow/scan_restitch.tcl $(TILE_LATE_TCL)
 TILE_ROUTE_INPUTS := $(TILE_DIR)/5_cts.odb flow/tile/route.tcl $(TILE_LATE_TCL)
 TILE_ECO_INPUTS   := $(TILE_DIR)/6_route.odb $(TILE_DIR)/6_route.spef flow/tile/eco.tcl $(TILE_LATE_TCL)
 TILE_FINAL_INPUTS := $(TILE_DIR)/7_eco.odb flow/tile/final.tcl $(TILE_LATE_TCL)

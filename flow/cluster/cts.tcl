@@ -268,7 +268,9 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ------------------------------------------------------------------------------
-source [file dirname [info script]]/scan_restitch.tcl
+set restitch_chains {32 33 34}
+set restitch_report $::env(CLUSTER_DIR)/reports/scan_chains.txt
+source [file dirname [info script]]/../scan_restitch.tcl
 
 # ------------------------------------------------------------------------------
 # Port budgets on the tree

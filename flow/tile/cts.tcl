@@ -46,6 +46,13 @@ clock_tree_synthesis \
 tile_clock_report cts_tree
 
 # ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+set restitch_chains {0 1 2 3}
+set restitch_report $::env(TILE_DIR)/reports/scan_chains.txt
+source [file dirname [info script]]/../scan_restitch.tcl
+
+# ------------------------------------------------------------------------------
 # Port budgets on the tree
 # ------------------------------------------------------------------------------
 # The port delays count from the mean clock arrival at the flops, which only

@@ -1,12 +1,14 @@
 # ------------------------------------------------------------------------------
-# scan_restitch.tcl : the top's chains regrouped by clock leaf after the tree
+# scan_restitch.tcl : scan chains regrouped by clock leaf after the tree
 # ------------------------------------------------------------------------------
-# Sourced by cts.tcl once the tree stands. Stitched by place alone, a chain
-# hops between leaves of the tree at nearly every stage, and each hop to a
-# later-clocked flop costs hold buffers on SI. Here each chain keeps its
-# serpentine, but the flops of one leaf follow each other, in the order in
-# which the chain first reached that leaf, so a chain changes leaf only a few
-# hundred times.
+# Sourced by each level's cts.tcl once the tree stands, with restitch_chains
+# and restitch_report set. Stitched by place alone, a chain hops between leaves
+# of the tree at nearly every stage, and each hop to a later-clocked flop costs
+# hold buffers on SI. Here each chain keeps its flops and its serpentine, but
+# the flops of one leaf follow each other, in the order in which the chain
+# first reached that leaf, so a chain changes leaf only a few hundred times.
+# The leaf that holds the chain's old last flop goes last, so the chain still
+# ends near its scan_out pin.
 
 set block [ord::get_db_block]
 
@@ -75,9 +77,9 @@ proc leaf_of {flop} {
   [[$flop findITerm CLK] getNet] getName
 }
 
-set chain_report [open $::env(CLUSTER_DIR)/reports/scan_chains.txt w]
+set chain_report [open $restitch_report w]
 puts $chain_report [format "%-6s %-6s %s" chain stage flop]
-foreach chain {32 33 34} {
+foreach chain $restitch_chains {
   set flops [chain_flops $block $chain]
   if {![llength $flops]} {
     error "scan_restitch.tcl: chain $chain has no flops"
@@ -88,10 +90,14 @@ foreach chain {32 33 34} {
   foreach flop $flops {
     dict lappend leaves [leaf_of $flop] $flop
   }
+  set last_leaf [leaf_of [lindex $flops end]]
   set order {}
   dict for {leaf members} $leaves {
-    lappend order {*}$members
+    if {$leaf ne $last_leaf} {
+      lappend order {*}$members
+    }
   }
+  lappend order {*}[dict get $leaves $last_leaf]
 
   # a synchronizer's first stage must not drive scan_out
   set last [expr {[llength $order] - 1}]
