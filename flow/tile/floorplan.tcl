@@ -39,12 +39,13 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core is held to 68% of cells at the end, taps and fill aside. On the
-# routed tile the cells came to 1.17 times the scan netlist: port buffers and
-# repair at placement, the clock tree, and hold buffers, most of them on scan
-# connections between flops under different clock gates.
+# The core is held to 68% of cells and taps at the end, fill aside. On the
+# routed tile of run T8 the cells and taps came to 1.133 times the scan
+# netlist (6,547.5 against 5,777.2 um2): taps, port buffers and repair at
+# placement, the clock tree and hold buffers. Stitched by place alone, the
+# chains took three times the hold buffers and the factor was 1.19.
 set final_utilization 0.68
-set growth            1.17
+set growth            1.133
 set core_area [expr {($cell_area + $scan_area) * $growth / $final_utilization}]
 
 # With a 2:1 die, four tiles a row and 10 um channels, the spine is
