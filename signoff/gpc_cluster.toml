@@ -142,10 +142,13 @@ reason = "scan flops replace the plain flops and the chains are stitched after p
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
-# Each memory is counted at the specification's 3 mW.
+# The drop is judged at peak load, so power counts the workload's peak window
+# alone. Each memory is counted at the specification's 3 mW.
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
 macro_mw.fakeram_256x64     = 3.0
 macro_mw.fakeregfile_128x64 = 3.0
 

@@ -94,3 +94,14 @@ model = ["model/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The drop is judged at peak load, so power counts the workload's peak window
+# alone.
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
