@@ -231,22 +231,39 @@ $(CLUSTER_DIR)/final.png: $(CLUSTER_DIR)/final.odb flow/cluster/image.tcl
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# GDS, abstract, netlist, SDC, parasitics and a Liberty view at each corner,
-# each corner written in a session of its own.
+# GDS, abstract, netlist, parasitics, a Liberty view at each corner and the
+# constraints of each mode, each corner and mode written in a session of its own.
 CLUSTER_VIEWS   := $(CLUSTER_DIR)/views
 CLUSTER_LIBS_TT  = $(subst _SS_,_TT_,$(CLUSTER_CELL_LIBS)) $(CLUSTER_SRAM_LIBS) $(TILE_VIEW_TT)
 CLUSTER_VIEW_ENV = $(CLUSTER_LATE_ENV) CLUSTER_LIBS_TT="$(CLUSTER_LIBS_TT)" CLUSTER_VIEWS=$(CLUSTER_VIEWS)
 CLUSTER_VIEW_INPUTS = $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/final.spef flow/cluster/views.tcl $(CLUSTER_SDC) $(SIGNOFF_SDC) $(TILE_VIEW_TT)
+CLUSTER_VIEW_FILES  = $(addprefix $(CLUSTER_VIEWS)/$(CLUSTER_TOP),.gds .lef .v _SS.lib _TT.lib _FF.lib \
+                        _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc)
 
 $(eval $(call cluster_sum,$(CLUSTER_VIEWS)/views.sum,$(CLUSTER_VIEW_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_VIEW_ENV)))
 
 .PHONY: cluster-views
-cluster-views: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef
+cluster-views: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).manifest
 
 $(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef: $(CLUSTER_VIEWS)/views.sum $(CLUSTER_DIR)/final.gds
 	@echo "cluster: views of final"
-	@for corner in none SS TT FF; do \
-	  $(CLUSTER_VIEW_ENV) CLUSTER_VIEW_CORNER=$$corner $(PNR) flow/cluster/views.tcl \
-	    > $(CLUSTER_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
+	@for session in abstract SS TT FF func shift; do \
+	  log=$(CLUSTER_DIR)/logs/views_$$session.log; \
+	  $(CLUSTER_VIEW_ENV) CLUSTER_VIEW_SESSION=$$session $(PNR) flow/cluster/views.tcl > $$log 2>&1 \
+	    || { tail -n 30 $$log; rm -f $@; exit 1; }; \
 	done
-	@cp $(CLUSTER_DIR)/final.gds $(CLUSTER_DIR)/final.spef $(CLUSTER_SDC) $(CLUSTER_VIEWS)/
+	@cp $(CLUSTER_DIR)/final.gds $(CLUSTER_VIEWS)/$(CLUSTER_TOP).gds
+	@for corner in SS TT FF; do \
+	  { echo "// $(CLUSTER_TOP)_$$corner.spef : parasitics of the final layout for the $$corner corner"; \
+	    echo "// The kit has one set of extraction rules, so the SS, TT and FF files hold the same extraction."; \
+	    cat $(CLUSTER_DIR)/final.spef; } > $(CLUSTER_VIEWS)/$(CLUSTER_TOP)_$$corner.spef; \
+	done
+
+# The manifest names the run (CLUSTER_RUN=C15, say), the commit of the checkout
+# and the layout that the views come from, with a checksum of each view.
+CLUSTER_RUN ?= unnamed
+$(eval $(call cluster_sum,$(CLUSTER_VIEWS)/run.sum,flow/views_manifest.py,$(CLUSTER_RUN)))
+
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP).manifest: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef $(CLUSTER_VIEWS)/run.sum
+	@python3 flow/views_manifest.py --level $(CLUSTER_TOP) --run "$(CLUSTER_RUN)" \
+	  --layout $(CLUSTER_DIR)/final.odb --out $@ $(CLUSTER_VIEW_FILES)

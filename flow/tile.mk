@@ -182,7 +182,7 @@ $(TILE_DIR)/%.png: $(TILE_DIR)/%.def flow/tile/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/tile/image.tcl,$(TILE_DIR)/logs/$*_image.log)
 
 # ------------------------------------------------------------------------------
-# Views for the cluster
+# Views for the cluster and for hand-off
 # ------------------------------------------------------------------------------
 # The views follow the last stage that exists: the final layout once the tile
 # is routed, the placed one before. TILE_VIEW_STAGE names another stage, and
@@ -191,16 +191,39 @@ TILE_VIEWS      := $(TILE_DIR)/views
 TILE_VIEW_STAGE ?= $(if $(wildcard $(TILE_DIR)/final.odb),final,4_place)
 TILE_VIEW_ENV    = $(TILE_LATE_ENV) TILE_VIEWS=$(TILE_VIEWS) TILE_VIEW_STAGE=$(TILE_VIEW_STAGE)
 TILE_VIEW_INPUTS = $(TILE_DIR)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl $(TILE_SDC) $(SIGNOFF_SDC)
+TILE_VIEW_FILES  = $(addprefix $(TILE_VIEWS)/$(TILE_TOP),.gds .lef .v _SS.lib _TT.lib _FF.lib _clock.txt \
+                     _func.sdc _shift.sdc)
 
 $(eval $(call tile_sum,$(TILE_VIEWS)/views.sum,$(TILE_VIEW_INPUTS),$(PNR) $(PNR_VERSION) $(TILE_VIEW_ENV)))
 
-tile-views: $(TILE_VIEWS)/$(TILE_TOP).lef
+tile-views: $(TILE_VIEWS)/$(TILE_TOP).manifest
 
-# The abstract and the netlist come from one session, and each corner's
-# timing view from a session of its own.
+# The abstract and the netlist come from one session, each corner's timing view
+# and each mode's constraints from a session of their own. The GDS is copied
+# only when it differs, since the cluster's GDS follows its date.
 $(TILE_VIEWS)/$(TILE_TOP).lef: $(TILE_VIEWS)/views.sum $(TILE_DIR)/$(TILE_VIEW_STAGE).gds
 	@echo "tile: views of $(TILE_VIEW_STAGE)"
-	@for corner in none SS TT FF; do \
-	  $(call tile_run,$(TILE_VIEW_ENV) TILE_VIEW_CORNER=$$corner $(PNR) flow/tile/views.tcl,$(TILE_DIR)/logs/views_$$corner.log) || exit 1; \
+	@for session in abstract SS TT FF func shift; do \
+	  log=$(TILE_DIR)/logs/views_$$session.log; \
+	  $(TILE_VIEW_ENV) TILE_VIEW_SESSION=$$session $(PNR) flow/tile/views.tcl > $$log 2>&1 \
+	    || { tail -n 30 $$log; rm -f $@; exit 1; }; \
 	done
-	@cp $(TILE_DIR)/$(TILE_VIEW_STAGE).gds $(TILE_VIEWS)/$(TILE_TOP).gds
+	@cmp -s $(TILE_DIR)/$(TILE_VIEW_STAGE).gds $(TILE_VIEWS)/$(TILE_TOP).gds \
+	  || cp $(TILE_DIR)/$(TILE_VIEW_STAGE).gds $(TILE_VIEWS)/$(TILE_TOP).gds
+	@rm -f $(TILE_VIEWS)/$(TILE_TOP)_*.spef
+	@spef=$(TILE_DIR)/$(TILE_VIEW_STAGE).spef; \
+	if [ -f $$spef ]; then for corner in SS TT FF; do \
+	  { echo "// $(TILE_TOP)_$$corner.spef : parasitics of the $(TILE_VIEW_STAGE) layout for the $$corner corner"; \
+	    echo "// The kit has one set of extraction rules, so the SS, TT and FF files hold the same extraction."; \
+	    cat $$spef; } > $(TILE_VIEWS)/$(TILE_TOP)_$$corner.spef; \
+	done; fi
+
+# The manifest names the run (TILE_RUN=T6, say), the commit of the checkout and
+# the layout that the views come from, with a checksum of each view.
+TILE_RUN ?= unnamed
+$(eval $(call tile_sum,$(TILE_VIEWS)/run.sum,flow/views_manifest.py,$(TILE_RUN)))
+
+$(TILE_VIEWS)/$(TILE_TOP).manifest: $(TILE_VIEWS)/$(TILE_TOP).lef $(TILE_VIEWS)/run.sum
+	@python3 flow/views_manifest.py --level $(TILE_TOP) --run "$(TILE_RUN)" \
+	  --layout $(TILE_DIR)/$(TILE_VIEW_STAGE).odb --out $@ \
+	  $(TILE_VIEW_FILES) $$(ls $(TILE_VIEWS)/$(TILE_TOP)_*.spef 2>/dev/null)

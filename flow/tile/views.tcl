@@ -1,21 +1,32 @@
 # ------------------------------------------------------------------------------
 # views.tcl : abstract, timing views and netlist of the tile
 # ------------------------------------------------------------------------------
-# Run once with TILE_VIEW_CORNER=none for the abstract and the netlist, and
-# once for each corner (SS, TT, FF) for its Liberty view. Every Liberty view
-# comes from a session with only its own corner loaded, since with several
+# TILE_VIEW_SESSION is abstract (LEF and netlist), a corner (SS, TT, FF) for
+# its Liberty view, or a mode (func, shift) for its constraints. Every Liberty
+# view comes from a session with only its own corner loaded, since with several
 # loaded the fast view takes the slow clock-to-output.
 
-set stage  $::env(TILE_VIEW_STAGE)
-set corner $::env(TILE_VIEW_CORNER)
-set views  $::env(TILE_VIEWS)
-set top    $::env(TILE_TOP)
+set stage   $::env(TILE_VIEW_STAGE)
+set session $::env(TILE_VIEW_SESSION)
+set views   $::env(TILE_VIEWS)
+set top     $::env(TILE_TOP)
 file mkdir $views
 
-if {$corner ne "none"} {
+set corner none
+if {$session in {SS TT FF}} {
+  set corner $session
   foreach lib $::env(TILE_LIBS_$corner) {
     read_liberty $lib
   }
+} elseif {$session in {func shift}} {
+  define_corners SS TT FF
+  foreach each {SS TT FF} {
+    foreach lib $::env(TILE_LIBS_$each) {
+      read_liberty -corner $each $lib
+    }
+  }
+} elseif {$session ne "abstract"} {
+  error "views.tcl: unknown session $session"
 }
 read_db $::env(TILE_DIR)/$stage.odb
 
@@ -26,7 +37,7 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Every layer from M1 to M6 is blocked over the whole tile, so the cluster
 # routes across it on M7 alone.
-if {$corner eq "none"} {
+if {$session eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
 
   set lef [open $views/$top.lef]
@@ -52,14 +63,6 @@ if {$corner eq "none"} {
   exit
 }
 
-# ------------------------------------------------------------------------------
-# Timing view
-# ------------------------------------------------------------------------------
-# The SDC is read without its driving cells (SDC_DRIVERS=0), because the model
-# would count the clock port's driver into every arc.
-set ::env(SDC_DRIVERS) 0
-set SIGNOFF_MODE func
-
 # The tree is built once the clock port drives buffers alone.
 set clock_net [[$block findBTerm clk] getNet]
 set ::clock_tree_built 1
@@ -69,11 +72,53 @@ foreach iterm [$clock_net getITerms] {
     set ::clock_tree_built 0
   }
 }
+set spef $::env(TILE_DIR)/$stage.spef
+
+# ------------------------------------------------------------------------------
+# Constraints of one mode
+# ------------------------------------------------------------------------------
+# The port budgets take a reference register near the mean clock arrival, and
+# with every corner loaded it is the one that holds at all three. Parasitics
+# come first, so that the arrivals are those of the routed tree.
+if {$session in {func shift}} {
+  if {[file exists $spef]} {
+    foreach each {SS TT FF} {
+      read_spef -corner $each $spef
+    }
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  }
+  set ::env(SDC_DRIVERS) 1
+  set SIGNOFF_MODE $session
+  read_sdc $::env(TILE_SDC)
+
+  # The driving cells name no library, so the file serves at every corner.
+  set written $views/${top}_$session.sdc
+  write_sdc $written
+  set file [open $written]
+  set text [read $file]
+  close $file
+  set text [regsub -all -- {-library \S+ } $text ""]
+  set file [open $written w]
+  puts $file "# ${top}_$session.sdc : $top constraints in mode $session"
+  puts $file "# Written on the $stage layout from $::env(TILE_SDC). Units are ps and fF."
+  puts -nonewline $file $text
+  close $file
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Timing view
+# ------------------------------------------------------------------------------
+# The SDC is read without its driving cells (SDC_DRIVERS=0), because the model
+# would count the clock port's driver into every arc.
+set ::env(SDC_DRIVERS) 0
+set SIGNOFF_MODE func
 read_sdc $::env(TILE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics are the stage's own extraction where it wrote one.
-set spef $::env(TILE_DIR)/$stage.spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {
