@@ -259,11 +259,12 @@ $(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef: $(CLUSTER_VIEWS)/views.sum $(CLUSTER_DIR)/f
 	    cat $(CLUSTER_DIR)/final.spef; } > $(CLUSTER_VIEWS)/$(CLUSTER_TOP)_$$corner.spef; \
 	done
 
-# The manifest names the run (CLUSTER_RUN=C15, say), the commit of the checkout
-# and the layout that the views come from, with a checksum of each view.
-CLUSTER_RUN ?= unnamed
+# The manifest names the run, the commit of the checkout and the layout that the
+# views come from, with a checksum of each view. The run is named once, as in
+# make cluster-views CLUSTER_RUN=C15, and stays with the views of that layout.
+CLUSTER_RUN ?=
 $(eval $(call cluster_sum,$(CLUSTER_VIEWS)/run.sum,flow/views_manifest.py,$(CLUSTER_RUN)))
 
-$(CLUSTER_VIEWS)/$(CLUSTER_TOP).manifest: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef $(CLUSTER_VIEWS)/run.sum
+$(CLUSTER_VIEWS)/$(CLUSTER_TOP).manifest: $(CLUSTER_VIEWS)/$(CLUSTER_TOP).lef $(if $(CLUSTER_RUN),$(CLUSTER_VIEWS)/run.sum)
 	@python3 flow/views_manifest.py --level $(CLUSTER_TOP) --run "$(CLUSTER_RUN)" \
 	  --layout $(CLUSTER_DIR)/final.odb --out $@ $(CLUSTER_VIEW_FILES)

@@ -218,12 +218,13 @@ $(TILE_VIEWS)/$(TILE_TOP).lef: $(TILE_VIEWS)/views.sum $(TILE_DIR)/$(TILE_VIEW_S
 	    cat $$spef; } > $(TILE_VIEWS)/$(TILE_TOP)_$$corner.spef; \
 	done; fi
 
-# The manifest names the run (TILE_RUN=T6, say), the commit of the checkout and
-# the layout that the views come from, with a checksum of each view.
-TILE_RUN ?= unnamed
+# The manifest names the run, the commit of the checkout and the layout that the
+# views come from, with a checksum of each view. The run is named once, as in
+# make tile-views TILE_RUN=T6, and stays with the views of that layout.
+TILE_RUN ?=
 $(eval $(call tile_sum,$(TILE_VIEWS)/run.sum,flow/views_manifest.py,$(TILE_RUN)))
 
-$(TILE_VIEWS)/$(TILE_TOP).manifest: $(TILE_VIEWS)/$(TILE_TOP).lef $(TILE_VIEWS)/run.sum
+$(TILE_VIEWS)/$(TILE_TOP).manifest: $(TILE_VIEWS)/$(TILE_TOP).lef $(if $(TILE_RUN),$(TILE_VIEWS)/run.sum)
 	@python3 flow/views_manifest.py --level $(TILE_TOP) --run "$(TILE_RUN)" \
 	  --layout $(TILE_DIR)/$(TILE_VIEW_STAGE).odb --out $@ \
 	  $(TILE_VIEW_FILES) $$(ls $(TILE_VIEWS)/$(TILE_TOP)_*.spef 2>/dev/null)
