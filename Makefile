@@ -13,6 +13,7 @@ include flow/tile.mk
 include flow/cluster.mk
 include flow/checks/checks.mk
 include flow/equiv.mk
+include flow/report/integration.mk
 -include model/murphi/model.mk
 
 SIGNOFF     ?= signoff
