@@ -395,7 +395,7 @@ def scan_blocks(tile_report, cluster_report, pins, width, height, tile, cluster)
                   f"The chains below, {total:,} flops in all, are read from the scan reports "
                   f"of {source(cluster)} and its tiles by ``make integration-tables``, with the "
                   "x position in um of each chain's pins on the south edge.",
-                  simple_table(("Chain", "Flops of", "Clock", "Length", "scan_in x",
+                  simple_table(("Chain", "Part", "Clock", "Length", "scan_in x",
                                 "scan_out x"), rows))]
 
 
