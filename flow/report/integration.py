@@ -147,6 +147,15 @@ def abstract_blocks(cluster_lef, tile_lef, bumps_path, cluster):
         ("Obstructed layers", ", ".join(layer for layer in blocked if layer.startswith("M"))
          + " over the whole outline"),
     ]
+    shapes = set()
+    for pin in pins.values():
+        if pin["use"] == "SIGNAL":
+            for layer, left, bottom, right, top in pin["shapes"]:
+                edge, _ = edge_of((layer, left, bottom, right, top), width, height)
+                along, depth = (top - bottom, right - left) if edge in ("west", "east") \
+                    else (right - left, top - bottom)
+                shapes.add(f"{along:.3f} x {depth:.3f} um")
+    rows.append(("Signal pin shape", ", ".join(sorted(shapes)) + " (along the edge by depth)"))
     for name in ("VDD", "VSS"):
         if name not in pins:
             fail(f"the abstract has no {name} pin")
