@@ -15,7 +15,8 @@ M9. Ports, resets and protocols are specified in *Nisswa-GPC cluster:
 interface*, cited below as the interface, and the design behind them in
 *Nisswa-GPC cluster: specification*, cited as the specification.
 
-The views handed off for each level are listed below. ``make views`` writes
+The views handed off for each level are listed below with the cluster's file
+names. The tile's are named alike after ``gpc_tile``. ``make views`` writes
 them to ``build/tile/views`` and ``build/cluster/views``. They are build
 results and are not kept in the repository.
 
@@ -24,7 +25,7 @@ results and are not kept in the repository.
    :widths: 24 34 42
 
    * - View
-     - Files (cluster; the tile's alike)
+     - Cluster files
      - Content
    * - Layout
      - ``gpc_cluster.gds``
@@ -96,8 +97,7 @@ over the cluster and reaches it only at its pins and bumps.
    :start-after: .. begin pins
    :end-before: .. end pins
 
-Every pin is a shape 0.032 um wide on its layer that reaches 0.256 um into the
-outline. The ring pins stand at the same heights on the west and east edges,
+The ring pins stand at the same heights on the west and east edges,
 ``ring_out_*`` of one cluster facing ``ring_in_*`` of the next, so abutted
 neighbours connect in straight lines on M6. ``clk`` stands at the centre of
 the north edge, where the top's tree starts.
@@ -140,9 +140,9 @@ or launches its output with only buffers between it and the pin.
 Both sides of a ring boundary count their 364 ps from their own mean clock
 arrival (section 4). Every cluster is the same block with these insertions,
 so the ring budget holds across the boundary when the chip's tree brings
-``clk`` to the pins of neighbouring clusters at the same time.
-The SRAM clock pins are on taps that are early by plan (specification,
-section 7.2), and are neither flops nor counted in the skew.
+``clk`` to the pins of neighbouring clusters at the same time. The SRAM clock
+pins are on taps that are early by plan (specification, section 7.2), and are
+neither flops nor counted in the skew.
 
 3.2 Register clock
 ------------------
@@ -284,9 +284,9 @@ The chain order is in each level's scan report
 ================
 
 Power and drop are analysed with the activity of the testbench's workload run
-on the final netlists and are reported in :doc:`power`.
-The summary below gives the standard-cell power of the three workloads at TT
-from the project's check on run C15.
+on the final netlists and are reported in :doc:`power`. The summary below
+gives the standard-cell power of the three workloads at TT from the project's
+check on run C15.
 
 ============================ ========= ============= ========= ================
 Figure                       Idle      One tile busy Peak      Limit
@@ -299,16 +299,14 @@ The 32 SRAMs are counted at 3 mW each, 96 mW in all, so every figure that
 includes them is an estimate, as is the static drop. At sign-off (run S7) the
 cluster's worst drop at peak was 1.96% on VDD and 1.89% on VSS, and 2.45% at
 1.25 times peak, within its share of 2.0% at peak and 2.5% at 1.25 times
-peak. The tile's drop passed its
-0.4% share in run S6. The two shares add to the 3% limit at 1.25 times peak
-(specification, section 9.2).
+peak. The tile's drop passed its 0.4% share in run S6. The two shares add to
+the 3% limit at 1.25 times peak (specification, section 9.2).
 
 8 Sign-off
 ==========
 
-Both levels were signed off at commit 6dd9ca0: the tile of run T6 by run S6
-and the cluster of run C15 by run S7, each with ``SIGNOFF PASS`` on every
-check that applies. The checks covered the testbench on the RTL and the
+Run S6 signed off the tile of run T6 and run S7 the cluster of run C15, both
+at commit 6dd9ca0 and each with ``SIGNOFF PASS`` on every check that applies. The checks covered the testbench on the RTL and the
 netlists, coverage and mutants, equivalence, clock-domain crossings, setup
 and hold in both modes at SS and FF with extracted parasitics and 5% OCV, port
 budgets and skew at the port registers, slew, capacitance and fanout,
