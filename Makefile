@@ -13,6 +13,7 @@ include flow/tile.mk
 include flow/cluster.mk
 include flow/checks/checks.mk
 include flow/equiv.mk
+include tests/formal/formal.mk
 -include model/murphi/model.mk
 
 SIGNOFF     ?= signoff
@@ -59,7 +60,8 @@ signoff-layout: ci-flow
 	$(SIGNOFF) run signoff/gpc_cluster.toml --only $(CI_LAYOUT_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_cluster_layout
 
 # the README's test command
-ci: checks-selftest signoff-bench ci-flow floorplan-checks signoff-early signoff-layout equiv equiv-selftest
+ci: checks-selftest formal-clock-request formal-clock-request-selftest signoff-bench ci-flow floorplan-checks \
+    signoff-early signoff-layout equiv equiv-selftest
 
 test: ci
 
