@@ -710,7 +710,10 @@ Low nibble of CYCLES and its gate         CYCLES counts every clock cycle
 A message, a link access or a register request is taken into its input flop
 on the free-running clock. That flop requests the core clock for the next
 edge, which is the edge that already used it before the root gate was added,
-so every port of the tile behaves exactly as without the gate.
+so every port of the tile behaves exactly as without the gate. A formal proof
+holds the tile to this: after any reset, every register and output equals
+that of a copy whose root gate passes every edge (run record "Tile: clock
+request proof").
 
 7.2 SRAM clock
 --------------

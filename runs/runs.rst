@@ -382,3 +382,15 @@ sources that were committed later in the stated commit.
      - --
      - 5,849
      - runs/signoff/cluster_S7.txt
+   * - F1
+     - 15e9849
+     - tile RTL, 10 contexts
+     - formal proof of the clock requests, PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`clock_request_proof`
