@@ -50,15 +50,15 @@ term held low.
 ============================== ================= ==================================== =======
 Gated copy                     Task              Result                               Time
 ============================== ================= ==================================== =======
-As designed                    induction, 2      PASS, base case and induction        63 s
-``msgpath_request`` held low   BMC, 8 cycles     FAIL at step 2, ``rx_ready``         37 s
+As designed                    induction, 2      PASS, base case and induction        49 s
+``msgpath_request`` held low   BMC, 8 cycles     FAIL at step 2, ``rx_ready``         27 s
 ``regs_request`` held low      BMC, 8 cycles     FAIL at step 5, instruction word 10  240 s
 ``scheduler_request`` held low induction, 2      PASS                                 45 s
 ============================== ================= ==================================== =======
 
 The times are the elapsed time of each task, in which the base case and the
-induction run side by side on one core each. The whole proof target took
-67 s and the self-test 46 s, so both run in CI. The proof ends with these lines:
+induction run side by side on one core each (3 s and 38 s in the proof).
+Both targets together took 87 s, so both run in CI. The proof ends with these lines:
 
 .. code-block:: text
 
