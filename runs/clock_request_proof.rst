@@ -58,7 +58,8 @@ As designed                    induction, 2      PASS, base case and induction  
 
 The times are the elapsed time of each task, in which the base case and the
 induction run side by side on one core each (3 s and 38 s in the proof).
-Both targets together took 87 s, so both run in CI. The proof ends with these lines:
+Both targets together took 87 s, so both run in CI. The proof ends with
+these lines:
 
 .. code-block:: text
 
