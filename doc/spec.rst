@@ -1040,7 +1040,7 @@ run.
      - Project script
    * - SRAM enables only in cycles with an access
      - Met
-     - Simulation counts against the access counters
+     - Counts at the macros' pins (netlist run) and the tiles' access counters, against the model
    * - Static drop per rail at 1.25 x peak
      - At most 3% (tile 0.4% and cluster 2.0% at peak)
      - Sign-off drop check at both levels

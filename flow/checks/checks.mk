@@ -183,9 +183,6 @@ $(BENCH_LOG): $(CHECK_CLUSTER_RTL) $(SRAM_MODELS) $(BENCH_FILES) tb/bench.f
 	@printf '%s\n' $(CHECK_CLUSTER_RTL) $(SRAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) > $(@D)/files.f
 	@$(SIM) gpc_cluster_tb $(@D)/files.f +test=workload > $@ 2>&1 || true
 
-check-sram-enables: $(BENCH_LOG)
-	@python3 $(CHECKS)/sram_enables.py $(BENCH_LOG)
-
 # The workload run on the final netlists gives the activity for power, one run
 # a window, each ending with its window: idle, one tile busy (busy1) and peak,
 # at the times that the RTL run reported. The kit's cell models exist for RVT
@@ -194,12 +191,20 @@ POWER_WINDOWS := idle busy1 peak
 POWER_DIR     := $(CHECKS_OUT)/power
 POWER_VCDS    := $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window).vcd)
 
-$(POWER_DIR)/sim: $(CLUSTER_FINAL_V) $(TILE_FINAL_V) $(SRAM_MODELS) $(BENCH_FILES) $(CHECKS)/power_dump.sv $(SIM_NETLIST)
+# $(call sram_marks,LOG): a bench log's SRAM marks as plusargs of the counters,
+# and the time to end the run at
+define sram_marks
+$$(awk '$$1 == "SRAM_MARK" { printf "+sram_mark_%s_ns=%s ", $$2, $$3; if ($$2 == "end") printf "+power_run_end_ns=%.1f ", $$3 + 1 }' $(1))
+endef
+
+$(POWER_DIR)/sim: $(CLUSTER_FINAL_V) $(TILE_FINAL_V) $(SRAM_MODELS) $(BENCH_FILES) $(CHECKS)/power_dump.sv \
+                  $(CHECKS)/sram_pin_count.sv $(SIM_NETLIST)
 	@mkdir -p $(@D)
 	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(CLUSTER_FINAL_V) > $(@D)/cluster_netlist.v
 	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(TILE_FINAL_V) > $(@D)/tile_netlist.v
 	@printf '%s\n' $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v $(SRAM_MODELS) \
-	  $(@D)/cluster_netlist.v $(@D)/tile_netlist.v $(BENCH_FILES) $(CHECKS)/power_dump.sv > $(@D)/files.f
+	  $(@D)/cluster_netlist.v $(@D)/tile_netlist.v $(BENCH_FILES) $(CHECKS)/power_dump.sv \
+	  $(CHECKS)/sram_pin_count.sv > $(@D)/files.f
 	@$(SIM_NETLIST) build $(@D) $(@D)/files.f > $(@D)/build.log 2>&1 || { tail -5 $(@D)/build.log; exit 1; }
 
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/sim $(BENCH_LOG)
@@ -212,6 +217,21 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/sim $(BENCH_LOG)
 check-power-ratio: $(POWER_VCDS)
 	@$(call check_pnr,$(CHECKS)/power_ratio.tcl,power_ratio,$(CLUSTER_FLAT) CHECK_CORNER=$(POWER_CORNER) \
 	  CHECK_BENCH_LOG=$(BENCH_LOG) CHECK_VCD=$(POWER_DIR)/%s.vcd CHECK_VCD_SCOPE=gpc_cluster_tb/dut)
+
+# The same netlist run, without a dump, counts the SRAM enables at the macros'
+# pins up to the RTL run's last SRAM mark. Without marks it stops at once, and
+# the check says why.
+SRAM_PIN_LOG := $(POWER_DIR)/sram_pins.log
+
+$(SRAM_PIN_LOG): $(POWER_DIR)/sim $(BENCH_LOG)
+	@$(SIM_NETLIST) run $(POWER_DIR) +test=workload $(call sram_marks,$(BENCH_LOG)) > $@ 2>&1 || true
+
+# the tiles' access counters, then the macros' pins
+check-sram-enables: $(BENCH_LOG) $(SRAM_PIN_LOG)
+	@status=0; \
+	python3 $(CHECKS)/sram_enables.py $(BENCH_LOG) || status=1; \
+	python3 $(CHECKS)/sram_enables.py --pins $(SRAM_PIN_LOG) $(BENCH_LOG) || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Self-tests on bad inputs
