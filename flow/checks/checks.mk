@@ -270,8 +270,20 @@ selftest-power-ratio:
 	  CHECK_BENCH_LOG=$(CHECK_CASES)/busy_idle.log CHECK_VCD=$(CHECK_CASES)/busy_idle.vcd \
 	  CHECK_VCD_SCOPE=tb/dut $(PNR) $(CHECKS)/power_ratio.tcl)
 
+# The pin counts' case holds one regfile's read enable on. Its first run writes
+# the bench log, with marks and accesses, and its second counts the pins.
+SRAM_CASE_DIR := $(CHECKS_OUT)/selftest/sram_pins
+
 selftest-sram-enables:
 	@$(call expect_fail,sram_enables,python3 $(CHECKS)/sram_enables.py $(CHECK_CASES)/sram_extra.log)
+	@mkdir -p $(SRAM_CASE_DIR)
+	@printf '%s\n' $(SRAM_MODELS) $(CHECK_CASES)/sram_held_on.sv $(CHECKS)/sram_pin_count.sv > $(SRAM_CASE_DIR)/files.f
+	@$(SIM_NETLIST) build $(SRAM_CASE_DIR) $(SRAM_CASE_DIR)/files.f > $(SRAM_CASE_DIR)/build.log 2>&1 || \
+	  { tail -5 $(SRAM_CASE_DIR)/build.log; exit 1; }
+	@$(SIM_NETLIST) run $(SRAM_CASE_DIR) > $(SRAM_CASE_DIR)/bench.log 2>&1
+	@$(SIM_NETLIST) run $(SRAM_CASE_DIR) $(call sram_marks,$(SRAM_CASE_DIR)/bench.log) > $(SRAM_CASE_DIR)/pins.log 2>&1
+	@$(call expect_fail,sram_pins,python3 $(CHECKS)/sram_enables.py --pins $(SRAM_CASE_DIR)/pins.log \
+	  $(SRAM_CASE_DIR)/bench.log)
 
 selftest-four-state:
 	@mkdir -p $(CHECKS_OUT)/selftest
