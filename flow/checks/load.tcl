@@ -144,3 +144,73 @@ proc check_area {master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
 }
+
+# ------------------------------------------------------------------------------
+# Workload windows and their dumps
+# ------------------------------------------------------------------------------
+# The bench log gives each window as FIGURE NAME_start_ns and NAME_end_ns.
+proc check_window {name} {
+  if {![info exists ::check_figures]} {
+    set ::check_figures {}
+    set log [open [check_file [check_setting CHECK_BENCH_LOG]]]
+    while {[gets $log line] >= 0} {
+      if {![string match FIGURE* $line]} {
+        continue
+      }
+      if {[scan $line "FIGURE %s %f %s" figure value rest] != 2} {
+        error "cannot read bench line: $line"
+      }
+      dict set ::check_figures $figure $value
+    }
+    close $log
+  }
+  foreach end {start end} {
+    if {![dict exists $::check_figures ${name}_${end}_ns]} {
+      error "the bench log has no FIGURE ${name}_${end}_ns"
+    }
+  }
+  set start [dict get $::check_figures ${name}_start_ns]
+  set end   [dict get $::check_figures ${name}_end_ns]
+  if {$end <= $start} {
+    error "window $name ends at $end ns, before its start at $start ns"
+  }
+  list $start $end
+}
+
+# CHECK_VCD names one dump, or one a window with %s for the window's name.
+proc check_window_dump {name} {
+  set pattern [check_setting CHECK_VCD]
+  set vcd [check_file [expr {[string match *%s* $pattern] ? [format $pattern $name] : $pattern}]]
+  set dump [open $vcd]
+  set header ""
+  while {[gets $dump line] >= 0 && ![string match *\$enddefinitions* $line]} {
+    append header " $line"
+  }
+  close $dump
+  if {![regexp {\$timescale\s+(1|10|100)\s*(fs|ps|ns|us)\s+\$end} $header -> count unit]} {
+    error "$vcd: cannot read the time scale"
+  }
+  list $vcd [expr {$count * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]}]
+}
+
+# Reads one window's activity, which must cover 95% of the leaf pins, and
+# returns its start, end and annotated pin count.
+proc check_read_activity {name} {
+  lassign [check_window $name] start end
+  lassign [check_window_dump $name] vcd step_ns
+  set leaf_pins [llength [get_pins -hierarchical -quiet -filter "is_hierarchical == 0" *]]
+  if {!$leaf_pins} {
+    error "the design has no pins"
+  }
+  with_output_to_variable text {
+    read_vcd -scope [check_setting CHECK_VCD_SCOPE] -begin_time [expr {round($start / $step_ns)}] \
+      -end_time [expr {round($end / $step_ns)}] $vcd
+  }
+  if {![regexp {Annotated (\d+) pin activities} $text -> annotated]} {
+    error "cannot read the activity count of window $name"
+  }
+  if {$annotated < 0.95 * $leaf_pins} {
+    error "window $name: the dump gives the activity of $annotated of $leaf_pins pins"
+  }
+  list $start $end $annotated
+}
