@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/tile.mk
 include flow/cluster.mk
 include flow/checks/checks.mk
+include flow/report/report.mk
 include flow/equiv.mk
 -include model/murphi/model.mk
 
