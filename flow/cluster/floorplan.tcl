@@ -177,6 +177,28 @@ proc pin_span {master prefix} {
   return [list $low $high]
 }
 
+# east edge of a master's west pin column
+proc pin_column_end {master} {
+  set low  ""
+  set high ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {$low eq "" || [$box xMin] < $low} {
+      set low [$box xMin]
+    }
+    if {$high eq "" || [$box xMax] > $high} {
+      set high [$box xMax]
+    }
+  }
+  if {$high - $low > [to_dbu 0.1]} {
+    error "floorplan.tcl: [$master getName] has signal pins beyond its west edge"
+  }
+  return $high
+}
+
 # lowest signal pin of a master, to put the SRAM's pins on M4 tracks
 proc first_pin_y {master} {
   set lowest ""
@@ -191,6 +213,29 @@ proc first_pin_y {master} {
     }
   }
   return $lowest
+}
+
+# Each SRAM's west pins are reached on M4 from an M5 track in the access
+# channel. Where an M5 track crossed the register files' pin column (run C17,
+# the track 12 nm into it), the router dropped its V4 on the pins, and the M4
+# landing reached the supply pins that start 48 nm into the macro: 2,845 M4
+# spacing violations at all eight of them. With the pin column's east edge
+# 6 nm west of a track, as in run C15, every pin routed clean from the track
+# west of the macro. Every x is therefore on the site grid and at that phase
+# to the M5 tracks, which repeats every lcm(site, M5 pitch), the tile pitch's
+# step.
+set m5_grid   [$block findTrackGrid [$tech findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set pin_clear [expr {$m5_pitch / 8}]
+proc on_phase {x master} {
+  set pin_end [pin_column_end $master]
+  for {set try 0} {$try * $::site_width < $::step} {incr try} {
+    if {($x + $pin_end + $::pin_clear - $::m5_origin) % $::m5_pitch == 0} {
+      return $x
+    }
+    incr x $::site_width
+  }
+  error "floorplan.tcl: no site puts the pins of [$master getName] at their phase to the M5 tracks"
 }
 
 # The rows are packed first and placed once the largest shift is known: every
@@ -231,6 +276,7 @@ for {set t 0} {$t < 8} {incr t} {
     lassign $member target inst
     set x [expr {max($target, $next)}]
     set x [expr {($x + $site_width - 1) / $site_width * $site_width}]
+    set x [on_phase $x [$inst getMaster]]
     lappend placed [list $x $inst]
     set next [expr {$x + [[$inst getMaster] getWidth] + $access}]
   }
@@ -239,7 +285,7 @@ for {set t 0} {$t < 8} {incr t} {
   set shift      [expr {max($shift, $row_end - $column_end)}]
   lappend rows [list $t $tile_x $placed]
 }
-set shift [expr {($shift + $site_width - 1) / $site_width * $site_width}]
+set shift [expr {($shift + $step - 1) / $step * $step}]
 puts [format "SRAM rows shifted west by %.3f um in every column" [um $shift]]
 
 set sram_rows {}
@@ -279,6 +325,12 @@ foreach row $rows {
 # the spine, and every return bus from the four tiles of one half crosses a
 # row there. The link and register block therefore stand in the open spine
 # east of the middle channel, where the trunk comes down, and not in the band.
+# The reset controller stands with them. Each of its groups of per-stop and
+# per-tile copies is clocked through a gate that compares all eight copies
+# with their source, and left to the placer the copies went to their stops,
+# up to 300 um from that gate (run C18: -133 ps on the gates' enables before
+# repair). A copy is read one cycle later at its stop, which a long wire
+# meets.
 # Each ring stop holds the rest of its column's free side, next to its tile.
 # Every region is one box: the placer takes a region of several boxes as their
 # bounding box.
@@ -296,7 +348,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_stop([0-7])\.} $name -> t]} {
     dict set owner $name stop$t
-  } elseif {[regexp {^u_(link|reg)\.} $name]} {
+  } elseif {[regexp {^u_(link|reg|reset)\.} $name]} {
     dict set owner $name centre
   }
 }

@@ -20,7 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # VDD and VSS bumps alternate in a checkerboard on a 50 um pitch, centred on the
 # die. The M8 and M9 straps are laid out on the same phase, so every 16 um pad
-# covers three straps of its own net.
+# covers three straps of its own net. The straps end at the core, so the rows
+# and columns are counted over the core: a pad that overhangs it would be fed
+# by shorter straps.
 set bump_pitch 50.0
 set pad_size   16.0
 set die        [$block getDieArea]
@@ -29,8 +31,8 @@ set die_width  [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set core_x     [expr {[$core xMin] / double($dbu)}]
 set core_y     [expr {[$core yMin] / double($dbu)}]
-set columns    [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
-set rows       [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
+set columns    [expr {int(([$core dx] / double($dbu) - $pad_size) / $bump_pitch) + 1}]
+set rows       [expr {int(([$core dy] / double($dbu) - $pad_size) / $bump_pitch) + 1}]
 set first_x    [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set first_y    [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 
@@ -52,11 +54,51 @@ set mesh_gap    [expr {$mesh_pitch / 2 - $mesh_width}]
 set m9_offset   [expr {fmod($first_x - 0.75 * $mesh_pitch - $core_x + 10 * $mesh_pitch, $mesh_pitch)}]
 set m8_offset   [expr {fmod($first_y - 0.75 * $mesh_pitch - $core_y + 10 * $mesh_pitch, $mesh_pitch)}]
 
+# The M6 pairs in the spine run up to the tiles' pin edges, where the top's
+# wires step from M7 and M5 onto M6 beside each pin. With a pair's top 0.12 um
+# below the north tiles' edge, no M6 track was left there, and 47 wires beside
+# the stops' pins ended in shorts and spacing violations (runs C18 and C19).
+# The pairs are therefore set so that both rows' pin edges see the same
+# clearance, as wide as the pitch allows.
+set m6_width   0.288
+set m6_spacing 0.096
+set m6_pitch   5.4
+set m6_pair    [expr {2 * $m6_width + $m6_spacing}]
+set north_edge ""
+set south_edge ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "gpc_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set edge [expr {[$box yMax] / double($dbu)}]
+    set south_edge [expr {$south_edge eq "" ? $edge : max($south_edge, $edge)}]
+  } else {
+    set edge [expr {[$box yMin] / double($dbu)}]
+    set north_edge [expr {$north_edge eq "" ? $edge : min($north_edge, $edge)}]
+  }
+}
+if {$north_edge eq "" || $south_edge eq ""} {
+  error "pdn.tcl: no tiles in both rows"
+}
+set m6_free  [expr {$m6_pitch - $m6_pair}]
+set m6_gaps  [expr {fmod($north_edge - $south_edge - $m6_pair, $m6_pitch)}]
+if {$m6_gaps + $m6_pitch <= 2 * $m6_free} {
+  set m6_gaps [expr {$m6_gaps + $m6_pitch}]
+}
+set m6_clear [expr {$m6_gaps / 2}]
+if {$m6_clear < 1.0} {
+  error [format "pdn.tcl: the M6 pairs leave only %.3f um beside the tiles' pin edges" $m6_clear]
+}
+set m6_offset [expr {fmod($south_edge + $m6_clear + $m6_width / 2 - $core_y + 10 * $m6_pitch, $m6_pitch)}]
+puts [format "M6 pairs %.3f um clear of both tile rows' pin edges, offset %.3f um" $m6_clear $m6_offset]
+
 define_pdn_grid -name cluster -voltage_domains CORE -pins M9
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid cluster -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid cluster -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid cluster -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $m9_offset
