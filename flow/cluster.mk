@@ -185,7 +185,7 @@ $(eval $(call cluster_sum,$(CLUSTER_DIR)/final.sum,$(CLUSTER_FINAL_INPUTS),$(PNR
 cluster-cts: $(CLUSTER_DIR)/5_cts.odb
 cluster-route: $(CLUSTER_DIR)/6_route.odb
 cluster-eco: $(CLUSTER_DIR)/7_eco.odb
-cluster-final: $(CLUSTER_DIR)/final.gds $(CLUSTER_DIR)/final.png
+cluster-final: $(CLUSTER_DIR)/final.gds $(CLUSTER_DIR)/final.png $(CLUSTER_POWER_LIBS)
 
 $(CLUSTER_DIR)/5_cts.odb: $(CLUSTER_DIR)/cts.sum
 	@echo "cluster: clock tree, SRAM clock taps and repair"
@@ -205,6 +205,14 @@ $(CLUSTER_DIR)/7_eco.odb: $(CLUSTER_DIR)/eco.sum
 $(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/final.sum
 	@echo "cluster: final layout, netlist and parasitics"
 	@$(CLUSTER_LATE_ENV) $(PNR) flow/cluster/final.tcl > $(CLUSTER_DIR)/logs/8_final.log 2>&1
+
+# Sign-off counts each SRAM at the specification's 3 mW, on a copy of its
+# Liberty without the kit's own power.
+CLUSTER_POWER_LIBS := $(CLUSTER_DIR)/sram_views/fakeram_256x64.lib $(CLUSTER_DIR)/sram_views/fakeregfile_128x64.lib
+
+$(CLUSTER_DIR)/sram_views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/cluster/sram_liberty.py
+	@mkdir -p $(@D)
+	@python3 flow/cluster/sram_liberty.py $< $@
 
 $(CLUSTER_DIR)/%.def $(CLUSTER_DIR)/%.spef: $(CLUSTER_DIR)/%.odb ;
 .PRECIOUS: $(CLUSTER_DIR)/%.def $(CLUSTER_DIR)/%.spef $(CLUSTER_DIR)/%.gds

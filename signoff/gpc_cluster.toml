@@ -76,13 +76,17 @@ lef  = "build/tile/views/gpc_tile.lef"
 gds  = "build/tile/final.gds"
 lib  = { slow = "build/tile/views/gpc_tile_SS.lib", typical = "build/tile/views/gpc_tile_TT.lib", fast = "build/tile/views/gpc_tile_FF.lib" }
 
+# The memories' Liberty is the kit's typical view without its power, so that
+# power and drop count each at the specification's 3 mW and no more.
 [[macro]]
 name  = "fakeram_256x64"
 model = ["model/fakeram_256x64.sv"]
+lib   = "build/cluster/sram_views/fakeram_256x64.lib"
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
+lib   = "build/cluster/sram_views/fakeregfile_128x64.lib"
 
 # ------------------------------------------------------------------------------
 # Scan
