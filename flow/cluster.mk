@@ -172,7 +172,8 @@ cluster-check: $(CLUSTER_DIR)/4_place.odb $(CLUSTER_DIR)/5_cts.odb
 CLUSTER_LATE_TCL     = $(CLUSTER_SDC) $(SIGNOFF_SDC) flow/cluster/report.tcl $(CLUSTER_MACRO_LIBS) $(TILE_VIEW_FF)
 CLUSTER_CTS_INPUTS   = $(CLUSTER_DIR)/4_place.odb flow/cluster/cts.tcl flow/scan_restitch.tcl $(TILE_VIEW_CLOCK) $(CLUSTER_LATE_TCL)
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_DIR)/5_cts.odb flow/cluster/route.tcl $(CLUSTER_LATE_TCL)
-CLUSTER_ECO_INPUTS   = $(CLUSTER_DIR)/6_route.odb $(CLUSTER_DIR)/6_route.spef flow/cluster/eco.tcl $(CLUSTER_LATE_TCL)
+CLUSTER_ECO_INPUTS   = $(CLUSTER_DIR)/6_route.odb $(CLUSTER_DIR)/6_route.spef flow/cluster/eco.tcl flow/cluster/flat_lead.tcl \
+                       $(TILE_VIEW_CLOCK) $(CLUSTER_LATE_TCL)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_DIR)/7_eco.odb flow/cluster/final.tcl $(CLUSTER_LATE_TCL)
 
 $(eval $(call cluster_sum,$(CLUSTER_DIR)/cts.sum,$(CLUSTER_CTS_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_LATE_ENV)))
@@ -197,6 +198,8 @@ $(CLUSTER_DIR)/6_route.odb: $(CLUSTER_DIR)/route.sum
 
 $(CLUSTER_DIR)/7_eco.odb: $(CLUSTER_DIR)/eco.sum
 	@echo "cluster: timing ECO"
+	@$(CLUSTER_LATE_ENV) ECO_IN=6_route \
+	  $(PNR) flow/cluster/flat_lead.tcl > $(CLUSTER_DIR)/logs/7_flat_lead.log 2>&1
 	@$(CLUSTER_LATE_ENV) ECO_MODE=func ECO_IN=6_route ECO_OUT=7_eco_func \
 	  $(PNR) flow/cluster/eco.tcl > $(CLUSTER_DIR)/logs/7_eco_func.log 2>&1
 	@$(CLUSTER_LATE_ENV) ECO_MODE=shift ECO_IN=7_eco_func ECO_OUT=7_eco \

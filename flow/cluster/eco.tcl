@@ -33,6 +33,29 @@ set reports $::env(CLUSTER_DIR)/reports
 source [file dirname [info script]]/report.tcl
 
 # ------------------------------------------------------------------------------
+# Output hold against every flop
+# ------------------------------------------------------------------------------
+# Here the budgets' reference is the top's mean flop arrival. Across the
+# hierarchy the tiles' flops join the mean and move it later, and
+# ring_in_credit, at +35 ps here, missed hold by 5.1 ps in flat timing at FF
+# (run C20). Each output on clk is therefore also held to a minimum delay
+# below the reference by the lead that flat_lead.tcl measured at FF.
+set lead_file [open $::env(CLUSTER_DIR)/reports/flat_lead.txt]
+set flat_lead ""
+foreach line [split [read $lead_file] "\n"] {
+  if {[lindex $line 0] eq "flat_lead_FF_ps"} {
+    set flat_lead [lindex $line 1]
+  }
+}
+close $lead_file
+if {$flat_lead eq ""} {
+  error "eco.tcl: no flat_lead_FF_ps in reports/flat_lead.txt"
+}
+set_output_delay -min [expr {-$flat_lead}] {*}[at_mean_arrival clk] -add_delay \
+  [get_ports {ring_out_valid ring_out_flit[*] ring_in_credit net_out_valid net_out_data[*] net_in_ready}]
+puts "ECO: outputs also held $flat_lead ps after the top's mean flop arrival at FF"
+
+# ------------------------------------------------------------------------------
 # Misses on the extracted layout
 # ------------------------------------------------------------------------------
 set setup_miss 0

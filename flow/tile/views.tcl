@@ -126,21 +126,23 @@ if {[file exists $spef]} {
 }
 
 # The cluster hangs its SRAM clocks on a tap timed against the mean arrival at
-# the tile's flops, which the slow view alone can't tell.
-if {$corner eq "SS"} {
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    if {![get_property [get_property $pin instance] is_clock_gate]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
+# the tile's flops, and holds its port budgets to the mean over every flop,
+# tiles included, which the timing views can't tell. The SS session starts
+# the file and the later corners add to it.
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {![get_property [get_property $pin instance] is_clock_gate]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  set clock_file [open $views/${top}_clock.txt w]
-  puts $clock_file [format "%-26s %d" flops [llength $arrivals]]
-  puts $clock_file [format "%-26s %.1f" mean_flop_arrival_SS_ps \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
-  puts $clock_file [format "%-26s %.1f" latest_flop_arrival_SS_ps [tcl::mathfunc::max {*}$arrivals]]
-  close $clock_file
 }
+set clock_file [open $views/${top}_clock.txt [expr {$corner eq "SS" ? "w" : "a"}]]
+if {$corner eq "SS"} {
+  puts $clock_file [format "%-26s %d" flops [llength $arrivals]]
+}
+puts $clock_file [format "%-26s %.1f" mean_flop_arrival_${corner}_ps \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $clock_file [format "%-26s %.1f" latest_flop_arrival_${corner}_ps [tcl::mathfunc::max {*}$arrivals]]
+close $clock_file
 
 puts [format "View %s at %s from %s: tree %d, setup WNS %.1f ps, hold WNS %.1f ps" \
   $top $corner $stage $::clock_tree_built [worst_slack -max] [worst_slack -min]]

@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# flat_lead.tcl : mean flop arrival over every flop against the top's own
+# ------------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the cluster's
+# registers. With the tiles as timing views that mean holds the top's own
+# flops alone; across the hierarchy it holds the tiles' flops too, which
+# arrive later. The ECO holds the outputs to both, and this session measures
+# the difference at FF, with that corner alone loaded.
+
+foreach lib $::env(CLUSTER_LIBS_FF) {
+  read_liberty $lib
+}
+read_db $::env(CLUSTER_DIR)/$::env(ECO_IN).odb
+set SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(CLUSTER_DIR)/$::env(ECO_IN).spef
+
+# the tiles' flops: count and mean arrival from the tile's clock pin
+set clock_file [open $::env(TILE_VIEW_CLOCK)]
+set tile_flops ""
+set tile_mean  ""
+foreach line [split [read $clock_file] "\n"] {
+  switch -- [lindex $line 0] {
+    flops                   { set tile_flops [lindex $line 1] }
+    mean_flop_arrival_FF_ps { set tile_mean [lindex $line 1] }
+  }
+}
+close $clock_file
+if {$tile_flops eq "" || $tile_mean eq ""} {
+  error "flat_lead.tcl: no flop count or FF mean arrival in $::env(TILE_VIEW_CLOCK)"
+}
+
+# the top's flops
+set sinks [::clock_arrival::sinks clk]
+if {[dict size $sinks] != 1} {
+  error "flat_lead.tcl: clock arrivals at [dict size $sinks] corners"
+}
+set top_pins  [lindex $sinks 1]
+set top_flops [dict size $top_pins]
+set top_mean  [::clock_arrival::mean $top_pins]
+
+# each tile's flops, at its pin's arrival midway between early and late
+set tile_sum 0.0
+set tiles    0
+foreach pin [get_pins -quiet u_tile*/clk] {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  set tile_sum [expr {$tile_sum + ($early + $late) / 2 + $tile_mean}]
+  incr tiles
+}
+if {$tiles != 8 || $top_flops == 0} {
+  error "flat_lead.tcl: $tiles tile clock pins and $top_flops top flops timed"
+}
+
+set all_mean [expr {($top_flops * $top_mean + $tile_flops * $tile_sum) / ($top_flops + $tiles * $tile_flops)}]
+set lead     [expr {max(0.0, $all_mean - $top_mean)}]
+set out [open $::env(CLUSTER_DIR)/reports/flat_lead.txt w]
+puts $out [format "%-22s %d" top_flops $top_flops]
+puts $out [format "%-22s %.1f" top_mean_FF_ps $top_mean]
+puts $out [format "%-22s %d" all_flops [expr {$top_flops + $tiles * $tile_flops}]]
+puts $out [format "%-22s %.1f" all_mean_FF_ps $all_mean]
+puts $out [format "%-22s %.1f" flat_lead_FF_ps $lead]
+close $out
+puts [format "Mean flop arrival at FF: %.1f ps at the top's %d flops, %.1f ps over all, lead %.1f ps" \
+  $top_mean $top_flops $all_mean $lead]
