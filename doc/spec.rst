@@ -17,11 +17,13 @@ The tile ``gpc_tile`` is hardened once and placed eight times. The top holds
 the ring stops, a 64-bit link to the chip's network for loading vertex state
 and draining results, a register port on its own clock, and 32 SRAMs, four
 beside each tile. The kit is ASAP7 and the core clock runs at 1.1 GHz at SS
-(0.63 V, 100 C). The plan expected about 316,000 placed cells (eight tiles
-of about 36,000 and 28,000 of the top's own) plus the SRAMs. First synthesis
-gave about 25,500 cells a tile at ten contexts and 19,900 of the top's own,
-so the planned size is corrected to about 260,000 synthesized cells (section
-11); the placed count is larger by the clock tree, repair and hold buffers.
+(0.63 V, 100 C). The plan expected about 316,000 cells as placed (eight
+tiles of about 36,000 and 28,000 of the top's own) plus the SRAMs, an
+estimate. Synthesis gives 25,351 cells a tile at ten contexts and 19,323 of
+the top's own. The routed layouts hold 31,348 cells a tile (run T9) and
+30,908 in the top (run C21), taps and the tree included, 281,692 in all, 11%
+under the estimate (section 11). The placed count exceeds the synthesized one
+by scan, taps, the clock tree, repair and hold buffers.
 
 Ports, resets, the ring and link protocols, the register map, the instruction
 set and the outcomes of requests that meet are specified in *Nisswa-GPC
@@ -886,8 +888,9 @@ The main sizes are derived as follows:
 
 1. Tile area. 36,000 cells at a mean cell area of 0.166 um2 fill 5,980 um2,
    which at 68% utilization needs 8,800 um2 (first cut). The flow derives the
-   outline from the synthesized scan netlist's area times 1.17, the growth
-   measured from the scan netlist to the routed tile, over 0.68.
+   outline from the synthesized scan netlist's area times 1.133, the growth
+   of cells and taps measured from the scan netlist to the routed tile with
+   its chains stitched by clock leaf (run T8), over 0.68.
 2. Spine height. With tile width W, height H and channels c, the die is
    4W + 3c wide and 2H + S high. A 2:1 outline gives S = 2 x (W - H) + 1.5c,
    which is 2 x (W - H) + 15 um for c = 10 um.
@@ -911,6 +914,16 @@ The main sizes are derived as follows:
 Tiles route on M1 to M6. Top-level signals reach the north and south edges on
 M7 over the tiles, and M8 and M9 carry power only. The outline is rounded to
 the placement grid (0.054 by 0.270 um) in the flow.
+
+The cluster's floorplan takes every size and phase from the tile's and the
+SRAMs' views, so that a new tile outline needs no edit. The tile pitch is a
+multiple of the site and M5 pitches. Each SRAM's west pin column stands 6 nm
+west of an M5 track, because a track through the register files' pins puts
+the V4 landings against their M4 supply pins. The spine's M6 strap pairs keep
+the same clearance from both tile rows' pin edges (3.2 um with the 81.54 um
+tile), which leaves the M6 tracks beside the stops' pins free. Bump rows and
+columns are counted over the core. A tile that leaves no room for these
+stops the floorplan with a message.
 
 9 Power
 =======
@@ -993,9 +1006,10 @@ Parameter    Planned Allowed  Chosen
 NUM_CONTEXTS 8       2 to 10  10
 ============ ======= ======== =============================
 
-First synthesis gave 23,615 cells at 8 contexts and 25,475 at 10, so no
-allowed value reaches the planned 36,000 and the value nearest it, 10, is
-chosen. Each context adds 480 flops to the context registers (4,800 at 10). The
+First synthesis gave 23,615 cells at 8 contexts and 25,475 at 10. The
+planned 36,000 is a count as placed, which at 10 contexts the routed tile
+reaches as 31,348 (run T9), so no allowed value reaches it and the value
+nearest it, 10, is chosen. Each context adds 480 flops to the context registers (4,800 at 10). The
 cluster reports the value in bits 11:8 of its ``ID`` register. A tile issues
 at most ``NUM_CONTEXTS``/5 instructions per cycle below five contexts, so the
 ``ipc_busy`` figure of section 12 needs at least five.
