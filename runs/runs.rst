@@ -394,3 +394,87 @@ sources that were committed later in the stated commit.
      - --
      - --
      - :doc:`clock_request_proof`
+   * - T8
+     - a1bccc1
+     - tile, restitched chains, T6 outline
+     - GDS
+     - +9.9
+     - 0
+     - +4.5
+     - --
+     - 0
+     - 31,165
+     - 6,512
+     - :doc:`tile_outline`
+   * - T9
+     - c63234c
+     - tile, outline from growth 1.133
+     - GDS
+     - +13.8
+     - 0
+     - +6.6
+     - --
+     - 0
+     - 31,348
+     - 6,514
+     - :doc:`tile_outline`
+   * - C17
+     - work tree before 5f09587
+     - cluster on T9, M5 track through SRAM pins
+     - detailed route, stopped
+     - --
+     - --
+     - --
+     - --
+     - 2,995
+     - --
+     - --
+     - :doc:`tile_outline`
+   * - C18
+     - work tree before 5f09587
+     - cluster, SRAM pins 6 nm west of a track
+     - GDS
+     - +47.2
+     - 0
+     - +5.0
+     - --
+     - 41
+     - 35,140
+     - 6,076
+     - :doc:`tile_outline`
+   * - C19
+     - work tree before 5f09587
+     - cluster, tiles at another M6 phase, reset region
+     - ECO, stopped
+     - +11.8 (route)
+     - 0
+     - -38.6 (route)
+     - --
+     - 47
+     - 32,102
+     - 5,763
+     - :doc:`tile_outline`
+   * - C20
+     - 5f09587
+     - cluster, M6 pairs clear of the tile edges
+     - GDS
+     - +29.2
+     - 0
+     - +5.2
+     - --
+     - 0
+     - 30,900
+     - 5,674
+     - :doc:`tile_outline`
+   * - C21
+     - 492689f
+     - cluster C20, outputs held to the flat reference
+     - GDS
+     - +29.2
+     - 0
+     - +5.2 (flat +5.25)
+     - --
+     - 0
+     - 30,908
+     - 5,674
+     - :doc:`tile_outline`
