@@ -122,12 +122,25 @@ foreach chain $restitch_chains {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
-  $port connect $previous
   if {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
     set driver [lindex [$old getITerms] 0]
     $driver disconnect
     odb::dbNet_destroy $old
   }
+
+  # The new last flop's output also feeds its own logic, and every port needs
+  # a buffer of its own between it and that logic (T8 left scan_out[2] and
+  # [3] on logic, which sign-off's port check failed).
+  set last_flop [lindex $order end]
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$last_flop getMaster] getName] -> vt
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  set box [$last_flop getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 
   set stage 0
   foreach flop $order {
