@@ -79,20 +79,22 @@ set core_clock [at_mean_arrival clk]
 set reg_clock  [at_mean_arrival reg_clk]
 
 # ring to the abutting clusters, west and east
+set ring_budget  364
 set ring_inputs  [get_ports {ring_in_valid ring_in_flit[*] ring_out_credit}]
 set ring_outputs [get_ports {ring_out_valid ring_out_flit[*] ring_in_credit}]
-set_input_delay  {*}$core_clock -max 364 $ring_inputs
-set_input_delay  {*}$core_clock -min 0   $ring_inputs
-set_output_delay {*}$core_clock -max 364 $ring_outputs
-set_output_delay {*}$core_clock -min 0   $ring_outputs
+set_input_delay  {*}$core_clock -max $ring_budget $ring_inputs
+set_input_delay  {*}$core_clock -min 0            $ring_inputs
+set_output_delay {*}$core_clock -max $ring_budget $ring_outputs
+set_output_delay {*}$core_clock -min 0            $ring_outputs
 
 # network link, north
+set net_budget  455
 set net_inputs  [get_ports {net_in_valid net_in_data[*] net_out_ready}]
 set net_outputs [get_ports {net_in_ready net_out_valid net_out_data[*]}]
-set_input_delay  {*}$core_clock -max 455 $net_inputs
-set_input_delay  {*}$core_clock -min 0   $net_inputs
-set_output_delay {*}$core_clock -max 455 $net_outputs
-set_output_delay {*}$core_clock -min 0   $net_outputs
+set_input_delay  {*}$core_clock -max $net_budget $net_inputs
+set_input_delay  {*}$core_clock -min 0           $net_inputs
+set_output_delay {*}$core_clock -max $net_budget $net_outputs
+set_output_delay {*}$core_clock -min 0           $net_outputs
 
 # register port, south, on reg_clk
 set reg_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]

@@ -198,8 +198,10 @@ $(CLUSTER_DIR)/6_route.odb: $(CLUSTER_DIR)/route.sum
 
 $(CLUSTER_DIR)/7_eco.odb: $(CLUSTER_DIR)/eco.sum
 	@echo "cluster: timing ECO"
-	@$(CLUSTER_LATE_ENV) ECO_IN=6_route \
-	  $(PNR) flow/cluster/flat_lead.tcl > $(CLUSTER_DIR)/logs/7_flat_lead.log 2>&1
+	@for corner in SS FF; do \
+	  $(CLUSTER_LATE_ENV) ECO_IN=6_route LEAD_CORNER=$$corner \
+	    $(PNR) flow/cluster/flat_lead.tcl > $(CLUSTER_DIR)/logs/7_flat_lead_$$corner.log 2>&1 || exit 1; \
+	done
 	@$(CLUSTER_LATE_ENV) ECO_MODE=func ECO_IN=6_route ECO_OUT=7_eco_func \
 	  $(PNR) flow/cluster/eco.tcl > $(CLUSTER_DIR)/logs/7_eco_func.log 2>&1
 	@$(CLUSTER_LATE_ENV) ECO_MODE=shift ECO_IN=7_eco_func ECO_OUT=7_eco \

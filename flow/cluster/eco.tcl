@@ -33,27 +33,35 @@ set reports $::env(CLUSTER_DIR)/reports
 source [file dirname [info script]]/report.tcl
 
 # ------------------------------------------------------------------------------
-# Output hold against every flop
+# Port budgets against every flop
 # ------------------------------------------------------------------------------
 # Here the budgets' reference is the top's mean flop arrival. Across the
-# hierarchy the tiles' flops join the mean and move it later, and
-# ring_in_credit, at +35 ps here, missed hold by 5.1 ps in flat timing at FF
-# (run C20). Each output on clk is therefore also held to a minimum delay
-# below the reference by the lead that flat_lead.tcl measured at FF.
-set lead_file [open $::env(CLUSTER_DIR)/reports/flat_lead.txt]
-set flat_lead ""
-foreach line [split [read $lead_file] "\n"] {
-  if {[lindex $line 0] eq "flat_lead_FF_ps"} {
-    set flat_lead [lindex $line 1]
+# hierarchy the tiles' flops join the mean and move it later: ring_in_credit,
+# at +35 ps here, missed hold by 5.1 ps in flat timing at FF (run C20), and
+# the ring inputs kept only 3.1 ps of setup at SS there (C22). Each port on
+# clk is therefore also held to the reference moved by the lead that
+# flat_lead.tcl measured: outputs at FF for hold, inputs at SS for setup.
+proc flat_lead {corner} {
+  set file [open $::env(CLUSTER_DIR)/reports/flat_lead_$corner.txt]
+  set lead ""
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "flat_lead_${corner}_ps"} {
+      set lead [lindex $line 1]
+    }
   }
+  close $file
+  if {$lead eq ""} {
+    error "eco.tcl: no flat_lead_${corner}_ps in reports/flat_lead_$corner.txt"
+  }
+  return $lead
 }
-close $lead_file
-if {$flat_lead eq ""} {
-  error "eco.tcl: no flat_lead_FF_ps in reports/flat_lead.txt"
-}
-set_output_delay -min [expr {-$flat_lead}] {*}[at_mean_arrival clk] -add_delay \
-  [get_ports {ring_out_valid ring_out_flit[*] ring_in_credit net_out_valid net_out_data[*] net_in_ready}]
-puts "ECO: outputs also held $flat_lead ps after the top's mean flop arrival at FF"
+set hold_lead  [flat_lead FF]
+set setup_lead [flat_lead SS]
+set flat_clock [at_mean_arrival clk]
+set_output_delay -min [expr {-$hold_lead}] {*}$flat_clock -add_delay [concat $::ring_outputs $::net_outputs]
+set_input_delay -max [expr {$::ring_budget + $setup_lead}] {*}$flat_clock -add_delay $::ring_inputs
+set_input_delay -max [expr {$::net_budget + $setup_lead}] {*}$flat_clock -add_delay $::net_inputs
+puts "ECO: outputs also held $hold_lead ps and inputs $setup_lead ps after the top's mean flop arrival"
 
 # ------------------------------------------------------------------------------
 # Misses on the extracted layout

@@ -4,10 +4,11 @@
 # The port budgets count from the mean clock arrival at the cluster's
 # registers. With the tiles as timing views that mean holds the top's own
 # flops alone; across the hierarchy it holds the tiles' flops too, which
-# arrive later. The ECO holds the outputs to both, and this session measures
-# the difference at FF, with that corner alone loaded.
+# arrive later. The ECO holds the ports to both, and this session measures
+# the difference at one corner (LEAD_CORNER), with that corner alone loaded.
 
-foreach lib $::env(CLUSTER_LIBS_FF) {
+set corner $::env(LEAD_CORNER)
+foreach lib $::env(CLUSTER_LIBS_$corner) {
   read_liberty $lib
 }
 read_db $::env(CLUSTER_DIR)/$::env(ECO_IN).odb
@@ -22,14 +23,15 @@ set clock_file [open $::env(TILE_VIEW_CLOCK)]
 set tile_flops ""
 set tile_mean  ""
 foreach line [split [read $clock_file] "\n"] {
-  switch -- [lindex $line 0] {
-    flops                   { set tile_flops [lindex $line 1] }
-    mean_flop_arrival_FF_ps { set tile_mean [lindex $line 1] }
+  if {[lindex $line 0] eq "flops"} {
+    set tile_flops [lindex $line 1]
+  } elseif {[lindex $line 0] eq "mean_flop_arrival_${corner}_ps"} {
+    set tile_mean [lindex $line 1]
   }
 }
 close $clock_file
 if {$tile_flops eq "" || $tile_mean eq ""} {
-  error "flat_lead.tcl: no flop count or FF mean arrival in $::env(TILE_VIEW_CLOCK)"
+  error "flat_lead.tcl: no flop count or $corner mean arrival in $::env(TILE_VIEW_CLOCK)"
 }
 
 # the top's flops
@@ -56,12 +58,12 @@ if {$tiles != 8 || $top_flops == 0} {
 
 set all_mean [expr {($top_flops * $top_mean + $tile_flops * $tile_sum) / ($top_flops + $tiles * $tile_flops)}]
 set lead     [expr {max(0.0, $all_mean - $top_mean)}]
-set out [open $::env(CLUSTER_DIR)/reports/flat_lead.txt w]
+set out [open $::env(CLUSTER_DIR)/reports/flat_lead_$corner.txt w]
 puts $out [format "%-22s %d" top_flops $top_flops]
-puts $out [format "%-22s %.1f" top_mean_FF_ps $top_mean]
+puts $out [format "%-22s %.1f" top_mean_${corner}_ps $top_mean]
 puts $out [format "%-22s %d" all_flops [expr {$top_flops + $tiles * $tile_flops}]]
-puts $out [format "%-22s %.1f" all_mean_FF_ps $all_mean]
-puts $out [format "%-22s %.1f" flat_lead_FF_ps $lead]
+puts $out [format "%-22s %.1f" all_mean_${corner}_ps $all_mean]
+puts $out [format "%-22s %.1f" flat_lead_${corner}_ps $lead]
 close $out
-puts [format "Mean flop arrival at FF: %.1f ps at the top's %d flops, %.1f ps over all, lead %.1f ps" \
-  $top_mean $top_flops $all_mean $lead]
+puts [format "Mean flop arrival at %s: %.1f ps at the top's %d flops, %.1f ps over all, lead %.1f ps" \
+  $corner $top_mean $top_flops $all_mean $lead]
