@@ -7,7 +7,9 @@ requirements by reviewers who had no part in it. They worked concrete cases
 through the plan and reported only faults that they could show with a failing
 case. Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors
 and mode changes, and B1 to B5 the budgets. A second review of the fixed plan
-found R1 to R4, and the protocol models found M1. Every finding is listed
+found R1 to R4, and the protocol models found M1. A reading of the
+sign-off configuration and its records after the layouts first signed off
+found P1 to P3. Every finding is listed
 below with its fix, or the reason for none, and the test or run that covers
 it. Sections refer to *Nisswa-GPC
 cluster: specification*, and those marked as the interface's to *Nisswa-GPC
@@ -195,3 +197,30 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
        takes a victim, a rule for section 2.4. The RTL already follows it.
      - Murphi message-path model (``tile_drain_victim``), ``combine`` (step
        ``murphi_tile_drain_victim``)
+   * - P1
+     - Sign-off's power and drop ran over the whole workload run (start-up,
+       idle, one tile busy and peak together), since no window was set,
+       while the drop shares of section 9.2 hold at peak load. The drop map
+       labelled 1.25 times peak was 1.25 times that average.
+     - Medium
+     - Power and drop count the peak window (``peak_start_ns`` to
+       ``peak_end_ns``) at both levels, and the map is drawn at 1.25 times
+       that power.
+     - Sign-off runs S8 and S9 (power and drop checks)
+   * - P2
+     - The peak window's handlers looped in registers, so the 32 SRAMs were
+       enabled 13,744 times in the whole run where one access a cycle would
+       give about 66,000 in the peak window alone. The logic around the
+       memories was not loaded as at peak, and the drop was understated.
+     - Medium
+     - Section 9.1 gives each macro's highest access rate and its bound, and
+       the peak window drives every macro at that rate, with each memory's
+       enable duty printed.
+     - ``workload`` (duty lines), sign-off runs S8 and S9
+   * - P3
+     - Sign-off added the 3 mW of each SRAM to the kit's own Liberty power
+       of the macro, 146 mW more than the specification's 96 mW in run S7.
+     - Medium
+     - Sign-off reads a copy of each SRAM's Liberty without its power
+       (section 9.1).
+     - Sign-off run S9 (power)
