@@ -415,6 +415,79 @@ The project writes its own simulation models of both macros from the kit's
 LEF and Liberty, because the kit's regfile model has the wrong ports and its
 RAM model ORs writes into the stored word.
 
+3.6 Memory access rates
+-----------------------
+
+The ports of a tile's memories can be used at the rates below, given in
+accesses per core-clock cycle over a long run. The first rate is the highest
+that one port can reach with the rest of the cluster idle, and the second is
+the rate of the peak workload, at which all tiles run together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 9 13 50
+
+   * - Memory
+     - Port
+     - Alone
+     - At peak
+     - Bound
+   * - ``mq0``, ``mq1``
+     - Write (``wen``)
+     - 1/2
+     - 1/6
+     - The update stage writes the queue at most once per cycle, once for an
+       accepted message and not at all for a merge, and successive entries
+       alternate between the two memories. The tile accepts at most one
+       message per cycle.
+   * - ``mq0``, ``mq1``
+     - Read (``ren``)
+     - 1/2
+     - 1/6
+     - The queue issues at most one read per cycle, alternating, and over a
+       long run reads as many messages as dispatch takes.
+   * - ``vs0``, ``vs1``
+     - Single port (``ce``)
+     - 1
+     - 1/3 and the link's share
+     - The pipeline's loads and ``vst`` and the dispatch reads together make
+       at most one access per cycle to the two banks, because dispatch
+       decides nothing while EX holds a load or ``vst``. A link access takes
+       a bank only in a cycle that neither of them uses.
+
+The rates alone are not reached together. Every message that a tile
+dispatches was written to its queue and is read from it once, and its vertex
+state is read once at dispatch. A handler takes at least one issue slot for
+``done``, and the tile issues one instruction per cycle, so dispatches,
+sends, loads and ``vst`` share that cycle. Messages from outside the cluster
+are few. The west edge brings at most one flit per cycle for all eight tiles,
+and each flit that it brings for tile t passes the stops before t, where it
+takes the place of an injection. The link brings at most one message per two
+words. The tiles' own handlers must therefore send most of the messages that
+eight busy tiles dispatch.
+
+The peak workload uses a handler that sends one message to the next tile,
+writes its own vertex and ends. It takes three instructions, so each tile
+dispatches one message in three cycles, and every memory of the tile is
+accessed in one cycle out of three, counting the two ports of a
+message-queue memory together. A handler of ``send`` and ``done`` alone
+raises each queue port to 1/4 and lowers each vertex-state bank to 1/4, and
+a handler with more loads does the reverse. The requirements' peak of an
+access to every memory in every cycle is therefore out of reach.
+
+The link controller issues at most one tile access per cycle for the whole
+cluster, serves one tile at a time and holds at most four accesses, each for
+about ten cycles. It adds at most 0.4 accesses per cycle to the 16
+vertex-state banks of the cluster.
+
+The ring limits the through traffic at the peak. A stop injects only in a
+cycle in which it forwards nothing (rule 3 of section 3.1), so on a ring that
+carries a flit in every place a tile can send only in the cycles in which its
+stop ejects. These match its sends only on average, so the sends wait and
+the handlers stall. The peak workload therefore fills with through traffic
+only part of the places that the tiles' messages leave free, up to the load
+at which every tile still issues one instruction per cycle.
+
 4 Tile boundary
 ===============
 
@@ -928,6 +1001,10 @@ Partial   One tile in eight busy with every context ready, the others idle 30%
 Peak      Every context ready in all eight tiles, the ring saturated and    100%
           every SRAM accessed in each cycle
 ========= ================================================================ ======
+
+No workload accesses every SRAM in each cycle. The peak accesses every memory
+of every tile in one cycle out of three, the highest rate that all four
+memories of a tile reach together, as section 3.6 derives.
 
 With an idle share i and a busy tile adding an eighth of the rest, the
 partial load is i + (1 - i)/8. It stays under 30% for any i up to 20%, so the
