@@ -213,7 +213,7 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
        give about 66,000 in the peak window alone. The logic around the
        memories was not loaded as at peak, and the drop was understated.
      - Medium
-     - Section 9.1 gives each macro's highest access rate and its bound, and
+     - Section 3.6 gives each macro's highest access rate and its bound, and
        the peak window drives every macro at that rate, with each memory's
        enable duty printed.
      - ``workload`` (duty lines), sign-off runs S8 and S9
