@@ -97,11 +97,13 @@ CLUSTER_LATE_ENV = $(CLUSTER_ENV) CLUSTER_LIBS_SS="$(CLUSTER_LIBS_SS)" CLUSTER_L
 # Sums
 # ------------------------------------------------------------------------------
 # $(call cluster_sum,FILE,INPUTS,SETTINGS)
+# Each make writes the new sums to a temporary file of its own, so makes that
+# run side by side never compare a half-written one.
 define cluster_sum
 $(1): $(2) cluster-always
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@sum=$$$$(mktemp $$@.XXXXXX) && { echo '$(3)'; sha256sum $(2); } > $$$$sum || exit 1; \
+	if cmp -s $$$$sum $$@; then rm -f $$$$sum; else mv -f $$$$sum $$@; fi
 endef
 
 CLUSTER_SYNTH_INPUTS = $(CLUSTER_RTL) $(CLUSTER_SDC) $(SIGNOFF_SDC) tools/synth.tcl $(CLUSTER_MACRO_LIBS)

@@ -71,11 +71,13 @@ TILE_LATE_ENV  = $(TILE_ENV) TILE_LIBS_SS="$(TILE_LIBS)" TILE_LIBS_TT="$(TILE_LI
 # Sums
 # ------------------------------------------------------------------------------
 # $(call tile_sum,FILE,INPUTS,SETTINGS)
+# Each make writes the new sums to a temporary file of its own, so makes that
+# run side by side never compare a half-written one.
 define tile_sum
 $(1): $(2) tile-always
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@sum=$$$$(mktemp $$@.XXXXXX) && { echo '$(3)'; sha256sum $(2); } > $$$$sum || exit 1; \
+	if cmp -s $$$$sum $$@; then rm -f $$$$sum; else mv -f $$$$sum $$@; fi
 endef
 
 TILE_SYNTH_INPUTS := $(TILE_RTL) $(TILE_SDC) $(SIGNOFF_SDC) tools/synth.tcl
