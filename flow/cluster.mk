@@ -183,6 +183,11 @@ $(eval $(call cluster_sum,$(CLUSTER_DIR)/route.sum,$(CLUSTER_ROUTE_INPUTS),$(PNR
 $(eval $(call cluster_sum,$(CLUSTER_DIR)/eco.sum,$(CLUSTER_ECO_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_LATE_ENV)))
 $(eval $(call cluster_sum,$(CLUSTER_DIR)/final.sum,$(CLUSTER_FINAL_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_LATE_ENV)))
 
+# Sign-off counts each SRAM at the specification's 3 mW, on a copy of its
+# Liberty without the kit's own power. The copies are named before the
+# cluster-final rule, which reads the list as it is parsed.
+CLUSTER_POWER_LIBS := $(CLUSTER_DIR)/sram_views/fakeram_256x64.lib $(CLUSTER_DIR)/sram_views/fakeregfile_128x64.lib
+
 .PHONY: cluster-cts cluster-route cluster-eco cluster-final
 
 cluster-cts: $(CLUSTER_DIR)/5_cts.odb
@@ -210,10 +215,6 @@ $(CLUSTER_DIR)/7_eco.odb: $(CLUSTER_DIR)/eco.sum
 $(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/final.sum
 	@echo "cluster: final layout, netlist and parasitics"
 	@$(CLUSTER_LATE_ENV) $(PNR) flow/cluster/final.tcl > $(CLUSTER_DIR)/logs/8_final.log 2>&1
-
-# Sign-off counts each SRAM at the specification's 3 mW, on a copy of its
-# Liberty without the kit's own power.
-CLUSTER_POWER_LIBS := $(CLUSTER_DIR)/sram_views/fakeram_256x64.lib $(CLUSTER_DIR)/sram_views/fakeregfile_128x64.lib
 
 $(CLUSTER_DIR)/sram_views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/cluster/sram_liberty.py
 	@mkdir -p $(@D)
