@@ -39,31 +39,124 @@ views: tile-views cluster-views
 # constraints and taps on each level's placed layout; layout: both routed
 # levels, held to the sign-off's constraint, macro, grid, routing and slack
 # checks.
-CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+CI_BENCH_CHECKS  ?= lock,design,bench,coverage,mutants
+CI_LAYOUT_CHECKS ?= lock,sdc,constrained,exceptions,macros,grid,routing,slack
+SIGNOFF_JOBS     ?= 8
 
-.PHONY: signoff-bench signoff-early signoff-layout floorplan-checks ci-flow ci test signoff
-signoff-bench:
-	$(SIGNOFF) run signoff/gpc_tile.toml --only $(CI_BENCH_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_tile_bench
-	$(SIGNOFF) run signoff/gpc_cluster.toml --only $(CI_BENCH_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_cluster_bench
+.PHONY: signoff-bench signoff-early signoff-layout floorplan-checks ci-flow test signoff \
+        signoff-bench-tile signoff-bench-cluster signoff-early-tile signoff-early-cluster \
+        signoff-layout-tile signoff-layout-cluster
 
-signoff-early: tile-place cluster-place
-	$(SIGNOFF) run signoff/gpc_tile.toml --early $(TILE_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci_tile_early
-	$(SIGNOFF) run signoff/gpc_cluster.toml --early $(CLUSTER_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci_cluster_early
-
+signoff-bench: signoff-bench-tile signoff-bench-cluster
+signoff-early: signoff-early-tile signoff-early-cluster
+signoff-layout: signoff-layout-tile signoff-layout-cluster
 floorplan-checks: tile-check cluster-check
-
 ci-flow: tile-final tile-views cluster-final
 
-# the routed layouts: constraints, macros, supplies, routing and slack
-CI_LAYOUT_CHECKS ?= lock,sdc,constrained,exceptions,macros,grid,routing,slack
+signoff-bench-tile:
+	$(SIGNOFF) run signoff/gpc_tile.toml --only $(CI_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_tile_bench
 
-signoff-layout: ci-flow
-	$(SIGNOFF) run signoff/gpc_tile.toml --only $(CI_LAYOUT_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_tile_layout
-	$(SIGNOFF) run signoff/gpc_cluster.toml --only $(CI_LAYOUT_CHECKS) -j 8 --out $(SIGNOFF_OUT)/ci_cluster_layout
+signoff-bench-cluster:
+	$(SIGNOFF) run signoff/gpc_cluster.toml --only $(CI_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_cluster_bench
 
-# the README's test command
-ci: checks-selftest formal-clock-request formal-clock-request-selftest signoff-bench ci-flow floorplan-checks \
-    signoff-early signoff-layout equiv equiv-selftest
+signoff-early-tile: tile-place
+	$(SIGNOFF) run signoff/gpc_tile.toml --early $(TILE_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci_tile_early
+
+signoff-early-cluster: cluster-place $(CLUSTER_POWER_LIBS)
+	$(SIGNOFF) run signoff/gpc_cluster.toml --early $(CLUSTER_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci_cluster_early
+
+signoff-layout-tile: tile-final
+	$(SIGNOFF) run signoff/gpc_tile.toml --only $(CI_LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_tile_layout
+
+signoff-layout-cluster: ci-flow
+	$(SIGNOFF) run signoff/gpc_cluster.toml --only $(CI_LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_cluster_layout
+
+# ------------------------------------------------------------------------------
+# CI, the README's test command
+# ------------------------------------------------------------------------------
+# Each part is one target above, run by a make of its own with its log in
+# build/ci. A part starts once the parts that build its inputs have passed.
+# One whose inputs failed is not run, and counts as failed.
+CI_OUT          := build/ci
+CI_SIGNOFF_JOBS ?= 4
+
+CI_FLOW     := tile-place tile-final tile-views cluster-place cluster-final
+CI_TILE     := signoff-layout-tile signoff-early-tile tile-equiv tile-equiv-selftest tile-check
+CI_CLUSTER  := signoff-layout-cluster cluster-equiv cluster-equiv-selftest cluster-check signoff-early-cluster
+CI_BENCH    := signoff-bench-tile signoff-bench-cluster
+CI_SELFTEST := checks-selftest formal-clock-request formal-clock-request-selftest
+CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST)
+
+# parts that build each part's inputs
+ci_needs_tile-final             := tile-place
+ci_needs_tile-views             := tile-final
+ci_needs_cluster-place          := tile-views
+ci_needs_cluster-final          := cluster-place
+ci_needs_signoff-early-tile     := tile-place
+ci_needs_signoff-layout-tile    := tile-final
+ci_needs_tile-equiv             := tile-final
+ci_needs_tile-equiv-selftest    := tile-final
+ci_needs_tile-check             := tile-final
+ci_needs_signoff-layout-cluster := cluster-final
+ci_needs_cluster-equiv          := cluster-final
+ci_needs_cluster-equiv-selftest := cluster-final
+ci_needs_cluster-check          := cluster-final
+ci_needs_signoff-early-cluster  := cluster-final
+
+# Parts use up to 4 threads each. The layout sign-off of a level is the
+# longest part after its flow, so it starts at once. The short checks of each
+# level run one after the other, as do the bench groups and the self-tests, so
+# about 12 threads run, and 16 while both levels are checked.
+ci_after_tile-equiv                    := signoff-early-tile
+ci_after_tile-equiv-selftest           := tile-equiv
+ci_after_tile-check                    := tile-equiv-selftest
+ci_after_cluster-equiv-selftest        := cluster-equiv
+ci_after_cluster-check                 := cluster-equiv-selftest
+ci_after_signoff-early-cluster         := cluster-check
+ci_after_signoff-bench-cluster         := signoff-bench-tile
+ci_after_formal-clock-request          := checks-selftest
+ci_after_formal-clock-request-selftest := formal-clock-request
+
+$(foreach part,$(CI_PARTS),\
+  $(eval ci-part-$(part): $(addprefix ci-part-,$(ci_needs_$(part)) $(ci_after_$(part)))))
+
+.PHONY: ci $(CI_PARTS:%=ci-part-%)
+
+# The part's make runs one job at a time, as it would alone, and may warn that
+# it left the jobserver. Its outcome and time go to build/ci/PART.status.
+$(CI_PARTS:%=ci-part-%): ci-part-%:
+	@failed=; for need in $(ci_needs_$*); do \
+	  [ "$$(cut -d' ' -f1 $(CI_OUT)/$$need.status 2>/dev/null)" = passed ] || failed="$$failed $$need"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo not-run > $(CI_OUT)/$*.status; \
+	  echo "ci: $* not run, since$$failed did not pass"; exit 0; \
+	fi; \
+	start=$$(date +%s); \
+	$(MAKE) -j1 --no-print-directory $* SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > $(CI_OUT)/$*.log 2>&1; \
+	result=$$?; seconds=$$(( $$(date +%s) - start )); \
+	if [ $$result -eq 0 ]; then outcome=passed; else outcome=failed; fi; \
+	echo "$$outcome $$seconds" > $(CI_OUT)/$*.status; \
+	if [ $$result -eq 0 ]; then \
+	  printf 'ci: %-31s passed %6d s\n' $* $$seconds; \
+	else \
+	  printf 'ci: %-31s FAILED %6d s, end of %s:\n%s\n' $* $$seconds $(CI_OUT)/$*.log \
+	    "$$(tail -n 30 $(CI_OUT)/$*.log | sed 's/^/    /')"; \
+	fi
+
+# Only a passed status counts, so a part that left none fails CI.
+ci:
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	$(MAKE) -k -j $(words $(CI_PARTS)) --no-print-directory $(CI_PARTS:%=ci-part-%); \
+	echo "ci: $(words $(CI_PARTS)) parts in $$(( $$(date +%s) - start )) s, logs in $(CI_OUT)"; \
+	failed=0; for part in $(CI_PARTS); do \
+	  seconds=; read outcome seconds 2>/dev/null < $(CI_OUT)/$$part.status || outcome=missing; \
+	  printf 'ci:   %-31s %-7s %6s s\n' $$part $$outcome "$${seconds:--}"; \
+	  [ "$$outcome" = passed ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci: FAIL, $$failed of $(words $(CI_PARTS)) parts did not pass"; exit 1; fi; \
+	echo "ci: PASS, every part passed"
 
 test: ci
 
