@@ -394,3 +394,39 @@ sources that were committed later in the stated commit.
      - --
      - --
      - :doc:`clock_request_proof`
+   * - CI1
+     - this change, before its fixes
+     - both, ``make ci`` from a clean clone
+     - FAIL, synthesis did not start
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`ci_time`
+   * - CI2
+     - with the ``FLOW_HOME`` fix
+     - both, ``make ci`` from a clean clone
+     - FAIL, cluster sign-off found no SRAM Liberty copy
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`ci_time`
+   * - CI3
+     - 053ce24
+     - both, ``make ci`` from a clean clone
+     - PASS, every CI part, 45.3 min
+     - +11.9 tile, +36.5 cluster
+     - --
+     - +6.0 tile, +4.8 cluster
+     - --
+     - --
+     - --
+     - --
+     - :doc:`ci_time`
