@@ -97,11 +97,13 @@ CLUSTER_LATE_ENV = $(CLUSTER_ENV) CLUSTER_LIBS_SS="$(CLUSTER_LIBS_SS)" CLUSTER_L
 # Sums
 # ------------------------------------------------------------------------------
 # $(call cluster_sum,FILE,INPUTS,SETTINGS)
+# Each make writes the new sums to a temporary file of its own, so makes that
+# run side by side never compare a half-written one.
 define cluster_sum
 $(1): $(2) cluster-always
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@sum=$$$$(mktemp $$@.XXXXXX) && { echo '$(3)'; sha256sum $(2); } > $$$$sum || exit 1; \
+	if cmp -s $$$$sum $$@; then rm -f $$$$sum; else mv -f $$$$sum $$@; fi
 endef
 
 CLUSTER_SYNTH_INPUTS = $(CLUSTER_RTL) $(CLUSTER_SDC) $(SIGNOFF_SDC) tools/synth.tcl $(CLUSTER_MACRO_LIBS)
@@ -181,6 +183,11 @@ $(eval $(call cluster_sum,$(CLUSTER_DIR)/route.sum,$(CLUSTER_ROUTE_INPUTS),$(PNR
 $(eval $(call cluster_sum,$(CLUSTER_DIR)/eco.sum,$(CLUSTER_ECO_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_LATE_ENV)))
 $(eval $(call cluster_sum,$(CLUSTER_DIR)/final.sum,$(CLUSTER_FINAL_INPUTS),$(PNR) $(PNR_VERSION) $(CLUSTER_LATE_ENV)))
 
+# Sign-off counts each SRAM at the specification's 3 mW, on a copy of its
+# Liberty without the kit's own power. The copies are named before the
+# cluster-final rule, which reads the list as it is parsed.
+CLUSTER_POWER_LIBS := $(CLUSTER_DIR)/sram_views/fakeram_256x64.lib $(CLUSTER_DIR)/sram_views/fakeregfile_128x64.lib
+
 .PHONY: cluster-cts cluster-route cluster-eco cluster-final
 
 cluster-cts: $(CLUSTER_DIR)/5_cts.odb
@@ -210,10 +217,6 @@ $(CLUSTER_DIR)/7_eco.odb: $(CLUSTER_DIR)/eco.sum
 $(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/final.sum
 	@echo "cluster: final layout, netlist and parasitics"
 	@$(CLUSTER_LATE_ENV) $(PNR) flow/cluster/final.tcl > $(CLUSTER_DIR)/logs/8_final.log 2>&1
-
-# Sign-off counts each SRAM at the specification's 3 mW, on a copy of its
-# Liberty without the kit's own power.
-CLUSTER_POWER_LIBS := $(CLUSTER_DIR)/sram_views/fakeram_256x64.lib $(CLUSTER_DIR)/sram_views/fakeregfile_128x64.lib
 
 $(CLUSTER_DIR)/sram_views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/cluster/sram_liberty.py
 	@mkdir -p $(@D)
