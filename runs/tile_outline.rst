@@ -120,7 +120,36 @@ Flat hold at FF (check)        +1.5       --        --         -5.06      +5.25
 C19's figures are those after routing (its ECO was stopped), and C17 ran
 only to detailed routing. Channels are 9.936 um, under 10 um.
 
-4 Unchecked
+4 Port buffers and the flat reference at SS
+===========================================
+
+Sign-off's port check failed ``scan_out[2]`` and ``[3]`` of T8 (a run of the
+layout checks alone): the restitch had joined each port straight to the new
+last flop's output, which also feeds that flop's logic. Each restitched chain
+now ends in a buffer of its own (run T10; 67.84% utilization, hold cells
+2.16%, setup +4.5 ps in the flow, on the port path of ``cfg_wdata[9]``
+through two hold buffers, where T9 had +13.8 ps).
+
+On T10 the cluster (C22) kept only +3.1 ps of flat setup at SS, at
+``ring_in_flit[64]`` into stop 0. At SS the mean over every flop lies 33.8 ps
+after the top's own, which delays the inputs' budget as flat timing sees it,
+as the FF lead did for the outputs' hold. The ECO now measures the lead at SS
+and at FF, each in a session of its own, and adds maximum input delays later
+by the SS lead beside the outputs' minimum delays (run C23).
+
+============================== ========== ========== ==========
+Figure                         C21        C22        C23
+============================== ========== ========== ==========
+Tile                           T9         T10        T10
+Cells                          30,908     30,909     30,908
+Hold cells, share of area      1.54%      1.13%      1.13%
+Setup at SS (flow)             +29.2      +23.8      +23.8
+Hold at FF (flow)              +5.2       +6.6       +6.7
+Flat setup at SS (check)       +21.4      +3.1       +13.8
+Flat hold at FF (check)        +5.25      +4.5       +4.5
+============================== ========== ========== ==========
+
+5 Unchecked
 ===========
 
 The M5 phase rule rests on two register-file phases seen clean (C15's 30 and
