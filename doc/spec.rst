@@ -894,7 +894,10 @@ first placed tile.
 -------------------------------
 
 The cluster's port budgets count from the mean clock arrival at its own
-registers. The ring ports on the west and east edges have 364 ps, the
+registers. Across the hierarchy those include the tiles' flops, whose mean
+lies 26 to 34 ps after the top's own, so the flow holds each port on
+``clk`` to both means: outputs for hold at FF and inputs for setup at SS.
+The ring ports on the west and east edges have 364 ps, the
 network link on the north edge 455 ps, and the register port on the south
 edge 5 ns of ``reg_clk``. Neighbouring clusters balance their clock insertion
 to the figures of section 7.1, so the ring budget holds on both sides of the
