@@ -58,7 +58,8 @@ results and are not kept in the repository.
        database, and a checksum of every view
 
 The tile's views also hold ``gpc_tile_clock.txt``, the mean clock arrival at
-the tile's flops at SS, from which the cluster's flow places its SRAM taps.
+the tile's flops at each corner, from which the cluster's flow places its
+SRAM taps and holds its ports to the mean over every flop.
 
 The corners are the kit's, as follows.
 
@@ -73,7 +74,7 @@ FF     0.77 V  0 C         Hold
 The SRAMs have a typical view only, which serves every corner with its
 delays derated by 10% each way. Figures in this document name the run that
 made them, and the generated tables name the run and commit of the views that
-they were read from (runs T6 for the tile and C15 for the cluster).
+they were read from (runs T10 for the tile and C24 for the cluster).
 
 2 Abstract
 ==========
@@ -162,7 +163,10 @@ registers. The written constraints express it as a reference register whose
 arrival lies nearest that mean at all three corners, so a chip's timing run
 reads the constraints as they are. Budgets are the time that the outside of
 the cluster may take, the latest (max) for setup and the earliest (min) for
-hold, in both modes (specification, section 7.4).
+hold, in both modes (specification, section 7.4). A chip that times the
+cluster flat, tiles included, finds the mean of every flop 28.6 ps later at
+FF and 33.8 ps later at SS (run C24). The layout meets the budgets against
+both references, so either reading holds.
 
 .. include:: integration_tables.txt
    :start-after: .. begin budgets
@@ -286,53 +290,57 @@ The chain order is in each level's scan report
 Power and drop are analysed with the activity of the testbench's workload run
 on the final netlists and are reported in :doc:`power`. The summary below
 gives the standard-cell power of the three workloads at TT from the project's
-check on run C15.
+check on run C24.
 
 ============================ ========= ============= ========= ================
 Figure                       Idle      One tile busy Peak      Limit
 ============================ ========= ============= ========= ================
-Standard-cell power          9.9 mW    17.6 mW       74.9 mW   --
-Share of peak                13.3%     23.5%         100%      15% and 30%
+Standard-cell power          9.1 mW    16.8 mW       79.0 mW   --
+Share of peak                11.5%     21.3%         100%      15% and 30%
 ============================ ========= ============= ========= ================
 
-The 32 SRAMs are counted at 3 mW each, 96 mW in all, so every figure that
-includes them is an estimate, as is the static drop. At sign-off (run S7) the
-cluster's worst drop at peak was 1.96% on VDD and 1.89% on VSS, and 2.45% at
-1.25 times peak, within its share of 2.0% at peak and 2.5% at 1.25 times
-peak. The tile's drop passed its 0.4% share in run S6. The two shares add to
-the 3% limit at 1.25 times peak (specification, section 9.2).
+In the peak window every memory of every tile is accessed in one cycle out of
+three, the highest rate that the architecture allows (specification, section
+3.6). The 32 SRAMs are counted at 3 mW each, 96 mW in all, so every figure
+that includes them is an estimate, as is the static drop. At sign-off over
+the peak window, the tile's worst drop was 0.21% on VDD and 0.24% on VSS
+(run S8) and the cluster's 0.93% on VDD and 1.14% on VSS (run S10), within the shares of 0.4%
+and 2.0% at peak. Their sum at 1.25 times peak is 1.72% on the worse rail,
+against the limit of 3% (specification, section 9.2).
 
 8 Sign-off
 ==========
 
-Run S6 signed off the tile of run T6 and run S7 the cluster of run C15, both
-at commit 6dd9ca0 and each with ``SIGNOFF PASS`` on every check that applies. The checks covered the testbench on the RTL and the
-netlists, coverage and mutants, equivalence, clock-domain crossings, setup
-and hold in both modes at SS and FF with extracted parasitics and 5% OCV, port
-budgets and skew at the port registers, slew, capacitance and fanout,
-placement, routing, the power grid, static drop, DRC and LVS. The project's
-own checks cover flat timing across the hierarchy, clock insertion and skew,
-clock gating, SLVT share, hold-buffer area, the power ratios, SRAM enables and
-a shift through every chain.
+Run S8 signed off the tile of run T10 (commit 7cad647) and run S10 the
+cluster of run C24 (commit 08988b5), each with ``SIGNOFF PASS`` on every
+check that applies, and run S11 passed the cluster with the release bars. The checks covered the testbench on the RTL and the netlists,
+coverage and mutants, equivalence, clock-domain crossings, setup and hold in
+both modes at SS and FF with extracted parasitics and 5% OCV, port budgets
+and skew at the port registers, slew, capacitance and fanout, placement,
+routing, the power grid, static drop, DRC and LVS. The project's own checks
+cover flat timing across the hierarchy, clock insertion and skew, clock
+gating, SLVT share, hold-buffer area, the power ratios, SRAM enables at the
+macros' pins and a shift through every chain.
 
 The sign-off did not cover the following, and the chip's own checks should:
 
-- DRC ran on sampled windows of the cluster, 287 of its 1,431 (S7).
+- DRC ran on sampled windows, all clean: 106 of the tile's 117 windows over
+  eight draws (S8 and seeds 1 to 7), and 287 of the cluster's 1,431 in one
+  draw (S10, drawn again in the release run S11).
 - ASAP7 has no LVS deck. LVS traced the metal to the cells' pins, and took
   the tiles and the SRAMs as boxes at the top.
 - The SRAMs have a typical-only timing view, used at SS and FF with 10% of
   derate each way, so every path to or from an SRAM is timed on an estimate.
   They also have no drawn layout in the GDS.
-- Power and drop count each SRAM at 3 mW, not from a model of its own.
+- Power and drop count each SRAM at 3 mW, on a copy of its Liberty without
+  the kit's power, not from a model of its own.
 - The sign-off timed the tiles by their timing views. Flat timing across the
-  hierarchy is the project's own check (run C15: setup +4.1 ps at SS, hold
-  +1.5 ps at FF).
+  hierarchy is the project's own check (run C24: setup +13.8 ps at SS, hold
+  +4.5 ps at FF). The cluster's ECO holds its ports to the mean clock
+  arrival over every flop, tiles included, as flat timing does.
 - The kit has no antenna rules, so antennas were not checked.
 - One extraction serves all three corners, since the kit has one set of
   rules.
-
-The tile's utilization, 69.0% against 68 +- 0.5%, is the one open item of the
-project's checks (``signoff/pending``).
 
 9 Rebuilding
 ============
@@ -344,10 +352,10 @@ Each stage is redone only when the content of its inputs changes.
 Command                                         Result
 =============================================== ================================================
 ``make tile-final``                             The tile from synthesis to its final layout and GDS
-``make tile-views TILE_RUN=T6``                 The tile's views, the run named in the manifest
+``make tile-views TILE_RUN=T10``                The tile's views, the run named in the manifest
 ``make cluster-final``                          The cluster to its final layout and GDS, on the
                                                 tile's views
-``make cluster-views CLUSTER_RUN=C15``          The cluster's views, the run named in the manifest
+``make cluster-views CLUSTER_RUN=C24``          The cluster's views, the run named in the manifest
 ``make views``                                  The views of both levels
 ``make integration-tables``                     The generated tables of this document, from the
                                                 views (``doc/integration_tables.txt``)

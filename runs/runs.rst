@@ -514,3 +514,111 @@ sources that were committed later in the stated commit.
      - --
      - --
      - :doc:`ci_time`
+   * - T10
+     - 452fbd0
+     - tile, scan_out buffered after the restitch
+     - GDS
+     - +4.5
+     - 0
+     - +6.6
+     - --
+     - 0
+     - 31,286
+     - 6,502
+     - :doc:`tile_outline`
+   * - C22
+     - 492689f (on T10)
+     - cluster on T10, outputs held to the flat reference
+     - GDS
+     - +23.8 (flat +3.1)
+     - 0
+     - +6.6 (flat +4.5)
+     - --
+     - 0
+     - 30,909
+     - 5,737
+     - :doc:`tile_outline`
+   * - C23
+     - d97a6cf
+     - cluster, inputs held to the flat reference too
+     - GDS
+     - +23.8 (flat +13.8)
+     - 0
+     - +6.7 (flat +4.5)
+     - --
+     - 0
+     - 30,908
+     - 5,737
+     - :doc:`tile_outline`
+   * - S8
+     - 7cad647
+     - tile T10, full sign-off
+     - SIGNOFF PASS
+     - +3.3
+     - 0
+     - +5.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,502
+     - runs/signoff/tile_S8.txt
+   * - S9
+     - cb9e322
+     - cluster C23, full sign-off
+     - SIGNOFF FAIL (drc: M6.W.5, 12 markers)
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 12
+     - --
+     - 5,739
+     - runs/signoff/cluster_S9.txt
+   * - C24
+     - 08988b5
+     - cluster C23 with supply slivers removed in the final stage
+     - GDS
+     - +23.8
+     - 0
+     - +6.7
+     - --
+     - 0
+     - 30,908
+     - 5,737
+     - :doc:`peak_signoff`
+   * - S10
+     - 08988b5
+     - cluster C24, full sign-off
+     - SIGNOFF PASS
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 0 (deck)
+     - --
+     - 5,739
+     - runs/signoff/cluster_S10.txt
+   * - D1
+     - 71d4bc1
+     - tile T10 and cluster C24, DRC draws with seeds
+     - PASS on every draw
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - :doc:`drc_coverage`
+   * - S11
+     - 71d4bc1
+     - cluster C24, sign-off with the release bars
+     - SIGNOFF PASS
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 0 (deck)
+     - --
+     - 5,739
+     - runs/signoff/cluster_S11_release.txt

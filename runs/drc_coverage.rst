@@ -1,0 +1,41 @@
+==============
+ DRC coverage
+==============
+
+On ASAP7 the sign-off's DRC checks a draw of the die's 10 um windows, 36 or a
+fifth of them, whichever is more, and each run with another ``--seed`` draws
+others. Each draw below ran the command's DRC alone (``--only drc --seed N``,
+each with its own output folder) on the final GDS of the tile of run T10 and
+of the cluster of run C24, besides the default draw of the full sign-off
+runs. The windows covered in all were counted by
+``flow/report/drc_windows.py``, which finds each window from the median of the
+small shapes in its cut-out; where two windows' cut-outs give one place, the
+count is the lower one, so the totals are at least as stated.
+
+Every draw below passed: no marker outside the rules that stock blocks also
+break.
+
+======= ============== ============ ============ ===========================
+Level   Run            Windows      New windows  Covered in all
+======= ============== ============ ============ ===========================
+Tile    S8 (default)   36 of 117    36           36
+Tile    seed 1         36           25           61
+Tile    seed 2         36           12           73
+Tile    seed 3         36           14           87
+Tile    seed 4         36           10           97
+Tile    seed 5         36           3            100
+Tile    seed 6         36           4            104
+Tile    seed 7         36           2            106 of 117 (90.6%)
+Cluster S10 (default)  287 of 1,431 280          280 of 1,431 (19.6%)
+======= ============== ============ ============ ===========================
+
+The draw favours windows that hold more signal wires, so later seeds mostly
+repeat the busiest windows of the tile. The cluster's draw is a fifth of its
+die on each run, and each draw takes 30 to 60 minutes at the top. The
+release run S11 drew the same 287 windows as S10 (the default seed). A draw
+with seed 1 was started on C24 and stopped unfinished at the end of this
+closure, so the cluster's windows beyond S10's 287 were not checked, and the
+windows that no draw reached at either level were not checked.
+
+Run S9's default draw on the cluster of run C23 found 12 markers of M6.W.5
+on supply slivers, which the final stage now removes (runs/peak_signoff.rst).
