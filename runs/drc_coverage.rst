@@ -33,8 +33,9 @@ The draw favours windows that hold more signal wires, so later seeds mostly
 repeat the busiest windows of the tile. The cluster's draw is a fifth of its
 die on each run, and each draw takes 30 to 60 minutes at the top. The
 release run S11 drew the same 287 windows as S10 (the default seed). A draw
-with seed 1 was started on C24 and stopped unfinished at the end of this
-closure, so the cluster's windows beyond S10's 287 were not checked, and the
+with seed 1 was started on C24 and stopped at the end of this closure after
+136 of its 287 windows. It gave no verdict and its windows are not counted,
+so the cluster's windows beyond S10's 287 were not checked, and the
 windows that no draw reached at either level were not checked.
 
 Run S9's default draw on the cluster of run C23 found 12 markers of M6.W.5

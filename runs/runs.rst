@@ -622,3 +622,15 @@ sources that were committed later in the stated commit.
      - --
      - 5,739
      - runs/signoff/cluster_S11_release.txt
+   * - S12
+     - 8af02c4
+     - tile T10, sign-off with the release bars
+     - SIGNOFF PASS
+     - +3.3
+     - 0
+     - +5.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,502
+     - runs/signoff/tile_S12_release.txt
