@@ -62,7 +62,13 @@ CI2   with the           FAIL, cluster early and layout       34.3 min   --     
       FLOW_HOME fix      sign-off; 18 of 20 parts passed                                max 19.8
 CI3   053ce24            PASS, exit status 0, every part      45.3 min   4.44 h       mean 20.2,
                          passed                                                         max 28.0
+CI4   4cf2746, on the    PASS                                 27.7 min   --           --
+      CI service
 ===== ================== ==================================== ========== ============ ===========
+
+CI4 is the CI service's own run of commit 4cf2746 once it had landed, which
+passed in 1,661 s. The service reports only the outcome and the time, so its
+cores and load are not known here.
 
 In CI1 the runner's environment had no ``FLOW_HOME``, and synthesis reads
 the kit's path from it, so the layout stopped at its first step. ``.ci/run``
@@ -134,7 +140,8 @@ run was bound by the cores rather than by the order of its parts.
 The parts used 15,979 CPU-seconds (15,552 s user and 428 s system), or 5.9
 of the 8 cores on average, which other jobs shared. At that CPU time,
 8 free cores need at least 33 minutes and 12 free cores at least 22 minutes.
-CI3 does not show the aim of 30 minutes met.
+CI3 does not show the aim of 30 minutes met on this machine under load. CI4
+does show it met on the CI service, at 27.7 minutes.
 
 4 Not checked
 =============

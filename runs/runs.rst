@@ -514,6 +514,18 @@ sources that were committed later in the stated commit.
      - --
      - --
      - :doc:`ci_time`
+   * - CI4
+     - 4cf2746
+     - both, the CI service's run once landed
+     - PASS, 27.7 min
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`ci_time`
    * - T10
      - 452fbd0
      - tile, scan_out buffered after the restitch
