@@ -313,7 +313,10 @@ against the limit of 3% (specification, section 9.2).
 
 Run S8 signed off the tile of run T10 (commit 7cad647) and run S10 the
 cluster of run C24 (commit 08988b5), each with ``SIGNOFF PASS`` on every
-check that applies, and run S11 passed the cluster with the release bars. The checks covered the testbench on the RTL and the netlists,
+check that applies. Release 1.0 is commit 4cf2746: a clean checkout of it
+rebuilt the same layouts with ``make signoff`` and passed at both levels
+(runs S13 and S14), then with the release bars (runs S15 and S16). The
+checks covered the testbench on the RTL and the netlists,
 coverage and mutants, equivalence, clock-domain crossings, setup and hold in
 both modes at SS and FF with extracted parasitics and 5% OCV, port budgets
 and skew at the port registers, slew, capacitance and fanout, placement,

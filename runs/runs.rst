@@ -646,3 +646,75 @@ sources that were committed later in the stated commit.
      - --
      - 6,502
      - runs/signoff/tile_S12_release.txt
+   * - T11
+     - 4cf2746, clean checkout
+     - tile, rebuilt by ``make signoff``
+     - GDS, equal to T10
+     - +4.5
+     - 0
+     - +6.6
+     - --
+     - 0
+     - 31,286
+     - 6,502
+     - :doc:`release_1.0`
+   * - C25
+     - 4cf2746, clean checkout
+     - cluster on T11, rebuilt by ``make signoff``
+     - GDS, equal to C24
+     - +23.8
+     - 0
+     - +6.7
+     - --
+     - 0
+     - 30,908
+     - 5,737
+     - :doc:`release_1.0`
+   * - S13
+     - 4cf2746, clean checkout
+     - tile T11, full sign-off in ``make signoff``
+     - SIGNOFF PASS
+     - +3.3
+     - 0
+     - +5.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,502
+     - runs/signoff/tile_S13.txt
+   * - S14
+     - 4cf2746, clean checkout
+     - cluster C25, full sign-off and project checks in ``make signoff``
+     - SIGNOFF PASS, every check passed
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 0 (deck)
+     - --
+     - 5,739
+     - runs/signoff/cluster_S14.txt
+   * - S15
+     - 4cf2746, clean checkout
+     - tile T11, sign-off with the release bars
+     - SIGNOFF PASS
+     - +3.3
+     - 0
+     - +5.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,502
+     - runs/signoff/tile_S15_release.txt
+   * - S16
+     - 4cf2746, clean checkout
+     - cluster C25, sign-off with the release bars
+     - SIGNOFF PASS
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 0 (deck)
+     - --
+     - 5,739
+     - runs/signoff/cluster_S16_release.txt
