@@ -144,6 +144,32 @@ stage  = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after placement"
 
 # ------------------------------------------------------------------------------
+# Clock-gate bench
+# ------------------------------------------------------------------------------
+# The testbench with a monitor bound to every kit clock gate: gates over
+# registers that a reset clears pass every edge while the reset holds them,
+# and each tile's root gate stops in an idle tile. The bind reaches inside the
+# design, so this bench serves the coverage and mutant checks alone.
+[[extra_bench]]
+top      = "gpc_cluster_tb"
+files    = [
+  "model/gpc_ref_model.sv",
+  "tb/gpc_asm_pkg.sv",
+  "tb/gpc_ring_agent.sv",
+  "tb/gpc_link_agent.sv",
+  "tb/gpc_reg_agent.sv",
+  "tb/gpc_cluster_tb.sv",
+  "tb/gpc_gate_monitor.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=reset_core",
+  "+test=reset_fabric",
+  "+test=reset_all +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=reset_random +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+]
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 # The drop is judged at peak load, so power counts the workload's peak window
