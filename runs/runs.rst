@@ -634,3 +634,51 @@ sources that were committed later in the stated commit.
      - --
      - 6,502
      - runs/signoff/tile_S12_release.txt
+   * - M1
+     - 80d0bc7
+     - tile, bench and mutants with the clock-gate bench
+     - SIGNOFF PARTIAL, bench and mutants pass, 29 of 30 and 20 of 20 caught
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`mutant_tests`
+   * - M2
+     - 80d0bc7
+     - cluster, bench and mutants with the clock-gate bench
+     - SIGNOFF PARTIAL, bench and mutants pass, 30 of 30 and 20 of 20 caught
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`mutant_tests`
+   * - M3
+     - 80d0bc7
+     - tile, gate-level bench and coverage
+     - SIGNOFF PARTIAL, gatesim and coverage pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`mutant_tests`
+   * - M4
+     - 80d0bc7
+     - cluster, gate-level bench and coverage
+     - SIGNOFF PARTIAL, gatesim and coverage pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`mutant_tests`
