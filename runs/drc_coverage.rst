@@ -26,17 +26,20 @@ Tile    seed 4         36           10           97
 Tile    seed 5         36           3            100
 Tile    seed 6         36           4            104
 Tile    seed 7         36           2            106 of 117 (90.6%)
-Cluster S10 (default)  287 of 1,431 280          280 of 1,431 (19.6%)
+Cluster S10 (default)  287 of 1,431 280          280
+Cluster seed 1         287          135          415
+Cluster seed 2         287          95           510
+Cluster seed 3         287          85           595 of 1,431 (41.6%)
 ======= ============== ============ ============ ===========================
 
 The draw favours windows that hold more signal wires, so later seeds mostly
-repeat the busiest windows of the tile. The cluster's draw is a fifth of its
-die on each run, and each draw takes 30 to 60 minutes at the top. The
-release run S11 drew the same 287 windows as S10 (the default seed). A draw
-with seed 1 was started on C24 and stopped at the end of this closure after
-136 of its 287 windows. It gave no verdict and its windows are not counted,
-so the cluster's windows beyond S10's 287 were not checked, and the
-windows that no draw reached at either level were not checked.
+repeat the busiest windows. The cluster's draws with seeds 1 to 3 ran on the
+cluster of run C24 at low priority beside other runs, and each took 60 to
+89 minutes at ``-j 6`` or ``-j 8``. S14 and the release
+runs S11 and S16 drew the same 287 windows as S10 (the default seed), and
+S14's draw stands for S10's in the tally, since S10's folder was emptied by
+a later run. The windows that no draw reached at either level were not
+checked.
 
 Run S9's default draw on the cluster of run C23 found 12 markers of M6.W.5
 on supply slivers, which the final stage now removes (runs/peak_signoff.rst).

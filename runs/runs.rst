@@ -718,6 +718,18 @@ sources that were committed later in the stated commit.
      - --
      - 5,739
      - runs/signoff/cluster_S16_release.txt
+   * - D2
+     - 4cf2746
+     - cluster C24, DRC draws with seeds 1 to 3
+     - PASS on every draw, 595 of 1,431 windows with S10's
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - :doc:`drc_coverage`
    * - M1
      - 80d0bc7
      - tile, bench and mutants with the clock-gate bench
