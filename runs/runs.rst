@@ -778,3 +778,27 @@ sources that were committed later in the stated commit.
      - --
      - --
      - :doc:`mutant_tests`
+   * - S17
+     - 2a2ec8d
+     - tile T10, full sign-off with the clock-gate bench
+     - SIGNOFF PASS, mutants 29 of 30 and 20 of 20
+     - +3.3
+     - 0
+     - +5.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,502
+     - runs/signoff/tile_S17.txt
+   * - S18
+     - 2a2ec8d
+     - cluster C24, full sign-off with the clock-gate bench
+     - SIGNOFF PASS, mutants 30 of 30 and 20 of 20
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 0 (deck)
+     - --
+     - 5,739
+     - runs/signoff/cluster_S18.txt
