@@ -328,8 +328,8 @@ macros' pins and a shift through every chain.
 The sign-off did not cover the following, and the chip's own checks should:
 
 - DRC ran on sampled windows, all clean: 106 of the tile's 117 windows over
-  eight draws (S8 and seeds 1 to 7), and 595 of the cluster's 1,431 over
-  four draws (S10 and seeds 1 to 3). The other windows were not checked.
+  eight draws (S8 and seeds 1 to 7), and 665 of the cluster's 1,431 over
+  five draws (S10 and seeds 1 to 4). The other windows were not checked.
 - ASAP7 has no LVS deck. LVS traced the metal to the cells' pins, and took
   the tiles and the SRAMs as boxes at the top.
 - The SRAMs have a typical-only timing view, used at SS and FF with 10% of

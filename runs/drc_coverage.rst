@@ -29,13 +29,14 @@ Tile    seed 7         36           2            106 of 117 (90.6%)
 Cluster S10 (default)  287 of 1,431 280          280
 Cluster seed 1         287          135          415
 Cluster seed 2         287          95           510
-Cluster seed 3         287          85           595 of 1,431 (41.6%)
+Cluster seed 3         287          85           595
+Cluster seed 4         287          70           665 of 1,431 (46.5%)
 ======= ============== ============ ============ ===========================
 
 The draw favours windows that hold more signal wires, so later seeds mostly
-repeat the busiest windows. The cluster's draws with seeds 1 to 3 ran on the
+repeat the busiest windows. The cluster's draws with seeds 1 to 4 ran on the
 cluster of run C24 at low priority beside other runs, and each took 60 to
-89 minutes at ``-j 6`` or ``-j 8``. S14 and the release
+90 minutes at ``-j 6`` or ``-j 8``. S14 and the release
 runs S11 and S16 drew the same 287 windows as S10 (the default seed), and
 S14's draw stands for S10's in the tally, since S10's folder was emptied by
 a later run. The windows that no draw reached at either level were not

@@ -720,8 +720,8 @@ sources that were committed later in the stated commit.
      - runs/signoff/cluster_S16_release.txt
    * - D2
      - 4cf2746
-     - cluster C24, DRC draws with seeds 1 to 3
-     - PASS on every draw, 595 of 1,431 windows with S10's
+     - cluster C24, DRC draws with seeds 1 to 4
+     - PASS on every draw, 665 of 1,431 windows with S10's
      - --
      - --
      - --
