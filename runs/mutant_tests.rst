@@ -177,8 +177,106 @@ failed at 7,205 ns on the idle rule, as the RTL mutant did.
   were made by hand on edited copies of its flattened netlists, from one
   random start each (seed 1, or the run's own seed), and no target repeats
   them.
-- Tile 11 rests on the argument of section 3. No run reached a full queue,
-  and no proof covers it.
+- Tile 11 rests on the argument of section 3. Section 6 proves it on the
+  RTL, and CI runs that proof and its self-test.
 - The reset rule holds only for the gates in the monitor's list, which was
   taken from the enables that contain a reset term. A gate whose enable
   should have had one and lacks it is not found this way.
+
+6 Ready queue proof
+===================
+
+``make formal-ready-queue`` proves the argument of section 3 on the RTL of
+release 1.0 with ten contexts. The whole tile is elaborated under a small
+top that plays the register port's partner, and the clock gates are taken
+as flop enables, as in the clock request proof (Tile: clock request proof,
+section 1). Every other input is free in every cycle, with no handshake
+assumed on the ring, the link or the SRAM read data, and ``scan_en`` and the
+identity pins free as well. Undefined values of the elaborated netlist become
+free inputs.
+
+The proof rests on the two assumptions below. Nothing is assumed about a
+register inside the tile.
+
+========================================== ========================= ==================================
+Assumption                                 Specification             Note
+========================================== ========================= ==================================
+``rst_n`` is low in the first cycle        Section 5.2, reset from   Later resets of any length are
+                                           a random start            allowed in any cycle
+No ``cfg_req`` while an access is          Section 4.2, ``cfg``      A request in the answer's cycle is
+outstanding, except in the cycle of its    handshake                 allowed. The partner forgets the
+``cfg_ack``                                                          access while ``rst_n`` is low
+                                                                     (section 5.3)
+========================================== ========================= ==================================
+
+The checks below hold from the third cycle, when the registered reset has
+cleared the tile. The first is the claim, the next three show that the slot
+at the tail never holds a queued context, and the last three are invariants
+that the induction needs. All are proved alike.
+
+========================= ========================================================================
+Check                     Condition
+========================= ========================================================================
+``queue_below_limit``     ``count`` below 10
+``head_in_range``,        ``head`` and ``tail`` below 10
+``tail_in_range``
+``tail_after_queue``      ``tail`` equals ``head`` + ``count`` modulo 10
+``contexts_owned``        ``count``, the valid stages IF to MA and the loads in flight together at
+                          most the number of busy contexts in dispatch
+``one_access``            At most one of ``request``, ``respond`` and ``cfg_ack`` of the register
+                          unit
+``access_known``          Any of them, out of reset, means that the partner waits for an answer
+========================= ========================================================================
+
+SBY with smtbmc and Z3 proves the checks by k-induction at depth 2. One step
+is not enough. It starts from states that no run reaches, for example eight
+queued contexts, one context in MA, a load due and a fetch hold, with IF, ID
+and EX empty, where the push of MA and the load fill the queue. With two
+steps the empty stages need a cycle without an issue before the hold, and
+thus two held cycles in a row, which the register port checks exclude.
+
+The self-test ``make formal-ready-queue-selftest`` runs two bounded searches
+from reset (ABC ``bmc3``, 40 cycles) and passes only if each ends in a trace
+that breaks the queue check. The first lets the partner request in every
+cycle, and the second keeps the protocol and lowers the limit to eight, to
+show that the protocol still lets the queue fill that far. The results are
+given below.
+
+============================= ========================= ======================================= ========
+Target and task               Change                    Result                                  Time
+============================= ========================= ======================================= ========
+Proof                         None                      PASS, base case and induction           17 s
+Self-test, partner unlimited  Request in any cycle      Ten queued at step 20, holds 15 to 19   42-49 s
+Self-test, limit lowered      Limit 8                   Eight queued at step 20                 44-53 s
+============================= ========================= ======================================= ========
+
+The times are the elapsed time of each task over three runs, and the proof's
+base case and induction run side by side. With elaboration the proof target
+took 25 s and the self-test 98 s to 107 s. The proof ends with these lines:
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc z3) returned pass for basecase
+   summary: engine_0 (smtbmc z3) returned pass for induction
+   summary: successful proof by k-induction.
+
+Both targets were seen to fail on copies of the scheduler outside the
+repository, given through ``FORMAL_RTL``. With issue stopped at eight queued
+contexts the induction fails on the queue check and the proof target reports
+``FAIL, solver status 'UNKNOWN'``. With the fetch hold ignored the queue
+never fills, the first search ends without a trace, and the self-test fails.
+
+Two runs were made by hand with the limit at nine. A search of 60 cycles
+found no trace (57 s), and the proof passed at depth 4 (28 s), so the queue
+holds at most eight contexts, two fewer than the slots.
+
+A full queue therefore never forms, and the slot at the tail is never a
+queued one. Tile 11 writes that slot only while the tail points at it, and
+the next push writes it again before the head reaches it, so the first
+difference from the design would need a full queue. The mutant stays a
+survivor of the mutant check, since no port can show it.
+
+The proof covers the RTL and not the netlist, only ten contexts, and the gate
+model takes each enable as settled before the edge. The assumption lets a
+request come in the cycle of the answer, which the cluster's register block
+never does, so the proof covers somewhat more than the specification asks.

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# formal.mk : proof of the tile's clock requests
+# formal.mk : proofs of the tile's clock requests and ready queue
 # ------------------------------------------------------------------------------
 
 FORMAL_DIR   := build/formal
@@ -58,5 +58,70 @@ formal-clock-request-selftest:
 	  echo "selftest formal-clock-request: $(FORMAL_DROP_REQUEST) held low gives a counterexample"; \
 	else \
 	  echo "selftest formal-clock-request: no counterexample with $(FORMAL_DROP_REQUEST) held low (status '$$status')"; \
+	  exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Ready queue
+# ------------------------------------------------------------------------------
+.PHONY: formal-ready-queue formal-ready-queue-selftest
+
+# $(call ready_queue_model,TASK,ONE REQUEST,LIMIT): the tile with its register
+# port partner, which requests in any cycle when ONE REQUEST is 0
+define ready_queue_model
+mkdir -p $(FORMAL_DIR); \
+FORMAL_RTL="$(FORMAL_RTL)" FORMAL_DESIGN=$(FORMAL_DIR)/ready_queue_$(1)_design.json \
+  ONE_REQUEST=$(2) QUEUE_LIMIT=$(3) \
+  yosys -q -l $(FORMAL_DIR)/ready_queue_$(1)_design.log -c $(FORMAL_TESTS)/ready_queue_prep.tcl \
+  || { echo "formal: elaboration failed, see $(FORMAL_DIR)/ready_queue_$(1)_design.log"; exit 1; }; \
+python3 $(FORMAL_TESTS)/ready_queue_model.py $(FORMAL_DIR)/ready_queue_$(1)_design.json \
+  $(FORMAL_DIR)/ready_queue_$(1).json > $(FORMAL_DIR)/ready_queue_$(1)_model.txt \
+  || { cat $(FORMAL_DIR)/ready_queue_$(1)_model.txt; exit 1; }; \
+tail -n 1 $(FORMAL_DIR)/ready_queue_$(1)_model.txt
+endef
+
+# $(call ready_queue_run,TASK): as formal_run, for the queue's tasks
+define ready_queue_run
+FORMAL_OUT=$(CURDIR)/$(FORMAL_DIR) timeout 1000 sby -f --prefix $(FORMAL_DIR)/ready_queue \
+  $(FORMAL_TESTS)/ready_queue.sby $(1) > $(FORMAL_DIR)/ready_queue_$(1).log 2>&1; \
+grep -E 'summary: (Elapsed clock|engine_|counterexample|  failed|successful)|DONE' \
+  $(FORMAL_DIR)/ready_queue_$(1).log | sed 's/^SBY *[0-9:]* //'; \
+status=$$(cut -d' ' -f1 $(FORMAL_DIR)/ready_queue_$(1)/status 2>/dev/null)
+endef
+
+# $(call ready_queue_trace,TASK): a trace from reset on the queue check
+define ready_queue_trace
+[ "$$status" = FAIL ] && [ -s $(FORMAL_DIR)/ready_queue_$(1)/engine_0/trace.vcd ] \
+  && grep -q 'failed assertion ready_queue_env.queue_below_limit ' $(FORMAL_DIR)/ready_queue_$(1).log
+endef
+
+# Only a proof passes. The self-test needs a full queue once the partner may
+# request in every cycle, and eight queued contexts with the limit lowered to
+# eight under the protocol, which shows that the protocol leaves the queue
+# busy.
+formal-ready-queue:
+	@$(call ready_queue_model,prove,1,10)
+	@$(call ready_queue_run,prove); \
+	if [ "$$status" = PASS ]; then \
+	  echo "formal-ready-queue: PASS, the ready queue never holds ten contexts"; \
+	else \
+	  echo "formal-ready-queue: FAIL, solver status '$$status'"; exit 1; \
+	fi
+
+formal-ready-queue-selftest:
+	@$(call ready_queue_model,unlimited,0,10)
+	@$(call ready_queue_run,unlimited); \
+	if $(call ready_queue_trace,unlimited); then \
+	  echo "selftest formal-ready-queue: a request in every cycle fills the queue"; \
+	else \
+	  echo "selftest formal-ready-queue: no full queue with a request in every cycle (status '$$status')"; \
+	  exit 1; \
+	fi
+	@$(call ready_queue_model,lowered,1,8)
+	@$(call ready_queue_run,lowered); \
+	if $(call ready_queue_trace,lowered); then \
+	  echo "selftest formal-ready-queue: eight contexts queue under the protocol"; \
+	else \
+	  echo "selftest formal-ready-queue: no eight queued contexts under the protocol (status '$$status')"; \
 	  exit 1; \
 	fi
