@@ -84,7 +84,8 @@ CI_FLOW     := tile-place tile-final tile-views cluster-place cluster-final
 CI_TILE     := signoff-layout-tile signoff-early-tile tile-equiv tile-equiv-selftest tile-check
 CI_CLUSTER  := signoff-layout-cluster cluster-equiv cluster-equiv-selftest cluster-check signoff-early-cluster
 CI_BENCH    := signoff-bench-tile signoff-bench-cluster
-CI_SELFTEST := checks-selftest formal-clock-request formal-clock-request-selftest
+CI_SELFTEST := checks-selftest formal-clock-request formal-clock-request-selftest \
+               formal-ready-queue formal-ready-queue-selftest
 CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST)
 
 # parts that build each part's inputs
@@ -116,6 +117,8 @@ ci_after_signoff-early-cluster         := cluster-check
 ci_after_signoff-bench-cluster         := signoff-bench-tile
 ci_after_formal-clock-request          := checks-selftest
 ci_after_formal-clock-request-selftest := formal-clock-request
+ci_after_formal-ready-queue             := formal-clock-request-selftest
+ci_after_formal-ready-queue-selftest    := formal-ready-queue
 
 $(foreach part,$(CI_PARTS),\
   $(eval ci-part-$(part): $(addprefix ci-part-,$(ci_needs_$(part)) $(ci_after_$(part)))))
