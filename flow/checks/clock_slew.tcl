@@ -31,12 +31,6 @@ rename check_set_max_transition set_max_transition
 set level [check_setting CHECK_LEVEL none]
 set tag   [string tolower ${mode}_$corner]
 set name  [expr {$level eq "none" ? "clock_slew_${tag}_ps" : "${level}_clock_slew_${tag}_ps"}]
-if {![llength $clock_limits]} {
-  puts "note: the constraints set no slew limit on clock paths, so none is measured"
-  puts "CHECK $name n/a none N/A"
-  check_finish
-}
-set limit [tcl::mathfunc::min {*}$clock_limits]
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
@@ -64,5 +58,13 @@ if {!$pins} {
 }
 
 puts [format "note: %d clock pins, worst slew %.1f ps at %s" $pins $worst $worst_pin]
+
+# With no limit in the constraints the worst slew is only a figure.
+if {![llength $clock_limits]} {
+  puts "note: the constraints set no slew limit on clock paths, so the figure has none"
+  puts [format "CHECK %s %.2f none N/A" $name $worst]
+  check_finish
+}
+set limit [tcl::mathfunc::min {*}$clock_limits]
 check_result $name $worst <=$limit [expr {$worst <= $limit}]
 check_finish
