@@ -176,7 +176,9 @@ failed at 7,205 ns on the idle rule, as the RTL mutant did.
 - The sign-off command does not run the monitor on the netlists. M5 and M6
   were made by hand on edited copies of its flattened netlists, from one
   random start each (seed 1, or the run's own seed), and no target repeats
-  them.
+  them. They were a one-off check: the edited netlists were not kept, and
+  the gate-level behaviour of the monitor cannot be reproduced from the
+  repository.
 - Tile 11 rests on the argument of section 3. Section 6 proves it on the
   RTL, and CI runs that proof and its self-test.
 - The reset rule holds only for the gates in the monitor's list, which was
