@@ -9,7 +9,9 @@ case. Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors
 and mode changes, and B1 to B5 the budgets. A second review of the fixed plan
 found R1 to R4, and the protocol models found M1. A reading of the
 sign-off configuration and its records after the layouts first signed off
-found P1 to P3. Every finding is listed
+found P1 to P3. The release 1.1 change of section 13, first planned as a
+writable ``QUEUE_PEAK`` that tracked ``QUEUE_LEVEL``, was read by a reviewer
+who had no part in it, who found E1 to E4. Every finding is listed
 below with its fix, or the reason for none, and the test or run that covers
 it. Sections refer to *Nisswa-GPC
 cluster: specification*, and those marked as the interface's to *Nisswa-GPC
@@ -224,3 +226,44 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
      - Sign-off reads a copy of each SRAM's Liberty without its power
        (section 9.1).
      - Sign-off run S9 (power)
+   * - E1
+     - Copying only the new flops' cones into the routed tile leaves
+       ``cfg_rdata`` with its release 1.0 cone. A read of 0x0C9 finds no
+       match in the read multiplexer and returns 0, and equivalence with the
+       patched RTL fails on ``cfg_rdata``.
+     - High
+     - The ECO copies the cone of every register whose next state differs
+       between the release 1.0 netlist and the patched one, ``cfg_rdata``
+       bits 8:0 included, and removes and lists the cells that these replace
+       (section 13.1).
+     - ECO sign-off of the tile (``equiv`` and ``rtl`` against the patched
+       RTL, gate simulation of ``held_peak`` on the ECO netlist)
+   * - E2
+     - Nine or more new flops stitched into the nearest chain leave the
+       chains 2,851 to 2,861 long, against a spread of one, and the scan
+       shift simulation still expects the old lengths.
+     - Medium
+     - The new flops are spread over the four chains, each time into the
+       shortest, and the scan report and the cluster's chain table are
+       written again.
+     - Floorplan and scan check and scan shift simulation on the ECO layouts
+   * - E3
+     - A peak of ``QUEUE_LEVEL`` reads below the held count. With dispatch
+       stopped, 4 plain messages, 16 adds to different vertices and 228
+       plain messages bring the held count to 248 while ``QUEUE_LEVEL``
+       reads 232, so software sees 232 while the tile already refuses.
+     - Medium
+     - The register records the peak of the held count, the count that the
+       accept limit compares (interface, section 6.3).
+     - ``held_peak`` (burst that fills the combining entries first)
+   * - E4
+     - A peak that software reads and then restarts by a write misses the
+       cycles between the two accesses, at least 14 ``reg_clk`` cycles or
+       about 150 core cycles, and a burst inside that gap shows in neither
+       interval.
+     - Medium
+     - ``HELD_PEAK`` is a snapshot. A ``SNAPSHOT`` write copies the live peak
+       and restarts it from the current held count in the same cycle
+       (interface, section 6.3).
+     - ``held_peak`` (burst across a ``SNAPSHOT`` write, checked cycle by
+       cycle against the model)

@@ -325,10 +325,71 @@ Offset           Access Register
 0x0C6            RO     ``VS1_ACCESSES`` snapshot
 0x0C7            RO     ``MQ0_ACCESSES`` snapshot: write enables plus read enables of ``mq0``
 0x0C8            RO     ``MQ1_ACCESSES`` snapshot
+0x0C9            RO     ``HELD_PEAK`` snapshot (new in release 1.1): bits 8:0 the highest
+                        held count in the interval that the last ``SNAPSHOT`` write ended,
+                        bits 31:9 read 0 (section 6.3)
 ================ ====== ====================================================================
 
 Writing ``IMEM`` or ``HANDLER`` while dispatch is enabled is allowed; a
 handler that runs meanwhile may see either word.
+
+6.3 Held-message peak (new in release 1.1)
+------------------------------------------
+
+Software keeps the bound on messages in flight (section 4.4) from the most
+messages that each tile holds at its busiest. ``QUEUE_LEVEL`` counts the
+queue alone and can only be sampled, so release 1.1 adds ``HELD_PEAK``,
+which records the highest held count between two ``SNAPSHOT`` writes. The
+register is absent in release 1.0, where a read of 0x0C9 returns 0.
+
+The held count H(n) of a tile in cycle n of ``clk`` is the number of messages
+that it holds behind its receive register in that cycle: in the update stage,
+the combining entries and the message queue with its head buffer. It is the
+count that the accept limit compares, so ``rx_ready`` is 1 in cycle n exactly
+when H(n) is below 248. A message that is in the receive register in cycle n
+is counted from cycle n+1, and a dispatched or merged message leaves the count
+in the cycle after it is taken.
+
+The tile performs a ``SNAPSHOT`` write in cycle w, the cycle after its
+``cfg_req`` pulse. Let s be the cycle of the previous ``SNAPSHOT`` write, or
+the first cycle in which the tile is out of core reset if there was none
+since. The write copies every counter, and sets ``HELD_PEAK`` to the largest
+H(n) over the cycles s to w-1, or to 0 if w equals s. The next interval starts
+at w itself, with H(w), so every cycle between two writes is counted in
+exactly one interval. The outcomes where the register meets other events are
+listed below.
+
+=============================================== =========================================================
+Event                                           Outcome
+=============================================== =========================================================
+Held count changes in the cycle of a            The count of cycle w (which includes a message that left
+``SNAPSHOT`` write w                            the receive register in cycle w-1) belongs to the new
+                                                interval. The count of cycle w-1 belongs to the interval
+                                                that w ends.
+Broadcast ``SNAPSHOT`` (0xF082)                 Every tile performs it in the same cycle, so the eight
+                                                intervals start and end together.
+``rst_n``                                       The live peak and ``HELD_PEAK`` are 0 from the first
+                                                cycle of the tile's core reset. The first interval
+                                                starts when the core leaves reset.
+``SNAPSHOT`` write and ``rst_n``                The reset wins. A write whose request is still up when
+                                                the core leaves reset is performed again after it
+                                                (section 8), and then copies the peak of the cycles since
+                                                the reset ended.
+Read after ``rst_n``                            A read that is offered in the first cycle after the
+                                                release waits for the core and returns 0, unless a
+                                                ``SNAPSHOT`` write was performed after the reset.
+``fabric_rst_n`` or ``reg_rst_n`` alone         The tile is not reset, so the live peak and
+                                                ``HELD_PEAK`` keep their values. Under ``reg_rst_n`` a
+                                                ``SNAPSHOT`` write in progress may or may not be
+                                                performed (section 3.2). Messages dropped by the stops
+                                                under ``fabric_rst_n`` never enter the held count.
+Read of ``HELD_PEAK`` and ``SNAPSHOT`` write    The ``cfg`` port carries one access at a time, so they
+                                                never overlap in a tile. A read returns the copy of the
+                                                last ``SNAPSHOT`` write performed before its request.
+=============================================== =========================================================
+
+H(n) never exceeds 250, since at most two messages arrive after
+``rx_ready`` falls, so the nine bits never wrap.
 
 7 Tile programming model
 ========================
@@ -452,6 +513,8 @@ Register access and ``rst_n``          The access is acknowledged after the core
                                        its register before the reset.
 Register access and ``reg_rst_n``      The access is abandoned; a write may or may not have been
                                        performed.
+``SNAPSHOT`` write and a change of the  The count of the write's cycle starts the new interval
+held count (release 1.1)               of ``HELD_PEAK`` (section 6.3).
 Broadcast write                        Performed in every tile; acknowledged when all eight are done.
 Ring flit and link message for one     The ring flit goes first; the link message enters in the
 tile's receive path in one cycle       next cycle with no ejection.

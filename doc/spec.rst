@@ -259,6 +259,13 @@ the ``cfg`` port. The tile answers every access within 8 cycles. The counters
 count the events of the message path and the pipeline, and a write to
 ``SNAPSHOT`` copies all of them in one cycle.
 
+Release 1.1 adds ``HELD_PEAK`` (interface, section 6.3). The receive port
+passes its held count to the register block, where a live peak loads the
+count whenever the count rises above it, and a snapshot register takes the
+live peak at each ``SNAPSHOT`` write while the live peak restarts from the
+count. Both are nine bits, each behind a clock gate of its own, and the read
+multiplexer of ``cfg_rdata`` gains the snapshot at 0x0C9.
+
 3 Cluster top
 =============
 
@@ -1169,3 +1176,61 @@ run.
      - About 260,000 synthesized cells and 32 SRAMs (corrected at first
        synthesis)
      - Cell counts in the run records
+
+13 Release 1.1
+==============
+
+Release 1.0 is commit 4cf2746 with the tile layout of run T10 and the
+cluster layout of run C24. Release 1.1 adds ``HELD_PEAK`` as a functional
+ECO on those routed layouts. The RTL, the reference model and the
+testbench stay as release 1.0 has them, so that make still rebuilds its
+layouts, and the change stands as patches in ``eco/held_peak``, which make
+applies to a copy in the build folder.
+
+13.1 Tile
+---------
+
+The patched RTL is synthesized with the release's script. The registers
+whose next state differs from the release 1.0 netlist are the 18 new flops
+(``held_peak_live`` and ``held_peak``), their two clock gates and
+``cfg_rdata`` bits 8:0, whose read multiplexer gains an input. The fan-in
+cone of each is copied into the routed database by register name, down to
+the nets that the release's logic already has, and the cells that the old
+cones leave without a load are removed and listed. The release's cells are
+locked, so new cells take free sites only. The new flops are scan flops,
+spread over the four chains so that their lengths stay within one flop of
+each other, and the chain ends and scan pins keep their places. The changed
+nets are routed again, then fill, GDS and views follow. The abstract (outline,
+pins and blockages) stays as it is, so the cluster keeps its netlist,
+placement, clock tree and wiring, and only the tile's views and GDS inside it
+are new.
+
+Synthesis gives the patched tile 25,521 cells against 25,351 for release
+1.0, so the patch's own synthesized cells are 170. The ECO may add at most
+340 cells to the tile, buffers and clock cells included.
+
+13.2 Goals
+----------
+
+The ECO is signed off in configurations of its own with the limits of the
+base levels and the goals below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Goal
+     - Limit
+   * - Tile cells added
+     - At most 340
+   * - Tile cells moved
+     - None
+   * - Tile cells removed
+     - Only the listed cells of the replaced cones
+   * - Cluster top cells added, moved or removed, nets rerouted
+     - None
+   * - Setup and hold at each level and flat
+     - No worse than release 1.0, or the path and reason recorded
+   * - Chain lengths
+     - Within one flop of each other
+
