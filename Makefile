@@ -11,6 +11,7 @@ CLUSTER_EQUIV_STAGE ?= final
 include tools/tools.mk
 include flow/tile.mk
 include flow/cluster.mk
+include flow/eco/eco.mk
 include flow/checks/checks.mk
 include flow/report/report.mk
 include flow/equiv.mk
