@@ -72,6 +72,15 @@ signoff-layout-tile: tile-final
 signoff-layout-cluster: ci-flow
 	$(SIGNOFF) run signoff/gpc_cluster.toml --only $(CI_LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_cluster_layout
 
+# the release 1.1 ECO: its bench on the patched sources, and its layouts
+CI_ECO_BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-bench-eco eco-ci-cluster
+signoff-bench-eco: eco-src eco-designs
+	$(SIGNOFF) run signoff/gpc_tile_held_peak.toml --only $(CI_ECO_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_eco_bench
+
+eco-ci-cluster: eco-tile-views eco-abstract eco-cluster
+
 # ------------------------------------------------------------------------------
 # CI, the README's test command
 # ------------------------------------------------------------------------------
@@ -87,7 +96,8 @@ CI_CLUSTER  := signoff-layout-cluster cluster-equiv cluster-equiv-selftest clust
 CI_BENCH    := signoff-bench-tile signoff-bench-cluster
 CI_SELFTEST := checks-selftest formal-clock-request formal-clock-request-selftest \
                formal-ready-queue formal-ready-queue-selftest
-CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST)
+CI_ECO      := eco-tile-final eco-tile-equiv eco-ci-cluster signoff-bench-eco
+CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST) $(CI_ECO)
 
 # parts that build each part's inputs
 ci_needs_tile-final             := tile-place
@@ -104,6 +114,9 @@ ci_needs_cluster-equiv          := cluster-final
 ci_needs_cluster-equiv-selftest := cluster-final
 ci_needs_cluster-check          := cluster-final
 ci_needs_signoff-early-cluster  := cluster-final
+ci_needs_eco-tile-final          := tile-final
+ci_needs_eco-tile-equiv          := eco-tile-final
+ci_needs_eco-ci-cluster          := eco-tile-final cluster-final
 
 # Parts use up to 4 threads each. The layout sign-off of a level is the
 # longest part after its flow, so it starts at once. The short checks of each
@@ -116,6 +129,7 @@ ci_after_cluster-equiv-selftest        := cluster-equiv
 ci_after_cluster-check                 := cluster-equiv-selftest
 ci_after_signoff-early-cluster         := cluster-check
 ci_after_signoff-bench-cluster         := signoff-bench-tile
+ci_after_signoff-bench-eco             := signoff-bench-cluster
 ci_after_formal-clock-request          := checks-selftest
 ci_after_formal-clock-request-selftest := formal-clock-request
 ci_after_formal-ready-queue             := formal-clock-request-selftest
@@ -169,11 +183,16 @@ test: ci
 # ------------------------------------------------------------------------------
 # Every part runs, so one miss does not hide the others; the drop map is drawn
 # from the cluster's drop analysis at 1.25 times its peak load.
-signoff: tile-final tile-views cluster-final cluster-views
+signoff: tile-final tile-views cluster-final cluster-views eco eco-views
 	@status=0; \
 	$(SIGNOFF) run signoff/gpc_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/gpc_cluster.toml || status=1; \
 	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster/ir > $(SIGNOFF_OUT)/gpc_cluster_drop_map.txt \
 	  && cat $(SIGNOFF_OUT)/gpc_cluster_drop_map.txt || status=1; \
 	$(MAKE) checks || status=1; \
+	$(SIGNOFF) run signoff/gpc_tile_held_peak.toml || status=1; \
+	$(SIGNOFF) run signoff/gpc_cluster_held_peak.toml || status=1; \
+	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster_held_peak/ir > $(SIGNOFF_OUT)/gpc_cluster_held_peak_drop_map.txt \
+	  && cat $(SIGNOFF_OUT)/gpc_cluster_held_peak_drop_map.txt || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status

@@ -346,15 +346,18 @@ The held count H(n) of a tile in cycle n of ``clk`` is the number of messages
 that it holds behind its receive register in that cycle: in the update stage,
 the combining entries and the message queue with its head buffer. It is the
 count that the accept limit compares, so ``rx_ready`` is 1 in cycle n exactly
-when H(n) is below 248. A message that is in the receive register in cycle n
-is counted from cycle n+1, and a dispatched or merged message leaves the count
-in the cycle after it is taken.
+when H(n) is below 248. Every tile input is registered, so a message on the
+tile's ``rx`` pins in cycle n is in the receive register in cycle n+1 and is
+counted from cycle n+2. A dispatched or merged message leaves the count in the
+cycle after it is taken.
 
 The tile performs a ``SNAPSHOT`` write in cycle w, the cycle after its
 ``cfg_req`` pulse. Let s be the cycle of the previous ``SNAPSHOT`` write, or
 the first cycle in which the tile is out of core reset if there was none
-since. The write copies every counter, and sets ``HELD_PEAK`` to the largest
-H(n) over the cycles s to w-1, or to 0 if w equals s. The next interval starts
+since. The tile registers its ``rst_n`` input, so that cycle follows the
+first cycle in which the input is 1. The write copies every counter, and sets
+``HELD_PEAK`` to the largest H(n) over the cycles s to w-1, or to 0 if w
+equals s. The next interval starts
 at w itself, with H(w), so every cycle between two writes is counted in
 exactly one interval. The outcomes where the register meets other events are
 listed below.

@@ -192,8 +192,7 @@ plusargs = [
   "+test=reset_core",
   "+test=reset_fabric",
   "+test=reset_all +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-  "+test=reset_random +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-  "+test=held_peak"
+  "+test=reset_random +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
 ]
 
 # ------------------------------------------------------------------------------

@@ -9,8 +9,9 @@ Registers are paired by instance name. A register whose fan-in cone has the
 same structure in both netlists (cell functions and leaf registers alike) is
 unchanged. Each other one is compared by its next-state function with an SMT
 solver, and only a proved equality leaves it out. The cones of the changed
-registers are copied down to the nets that the base netlist already has: a
-patched net whose structure equals a base net is taken from the base.
+registers are copied down to the nets that the routed base layout already has:
+a patched net whose structure or proved function equals a routed net is taken
+from the layout.
 """
 
 import argparse
@@ -73,8 +74,9 @@ class Netlist:
             else:
                 for bit in range(int(low), int(high) + 1):
                     self.ports[f'{port}[{bit}]'] = direction
-        if re.search(r'^\s*assign\b', body, re.M):
-            raise SystemExit(f'cones.py: {path} holds assign statements, which are not read')
+        for match in re.finditer(r'^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;', body, re.M):
+            if clean(match.group(1)) not in self.ports:
+                raise SystemExit(f'cones.py: {path} assigns {match.group(1)}, which is not a port')
         statement = re.compile(r'^\s*([A-Za-z_]\w*)\s+' + NAME + r'\s*\((.*?)\);', re.M | re.S)
         for match in statement.finditer(body):
             master, instance, pins_text = match.groups()
@@ -96,21 +98,6 @@ class Netlist:
                     self.driver[net] = (instance, pin)
                 else:
                     self.loads.setdefault(net, []).append((instance, pin))
-
-
-def layout_connections(path):
-    """Each net of the routed netlist with the cell pins on it."""
-    text = Path(path).read_text()
-    connections = {}
-    statement = re.compile(r'^\s*([A-Za-z_]\w*)\s+' + NAME + r'\s*\((.*?)\);', re.M | re.S)
-    for match in statement.finditer(text):
-        master, instance, pins_text = match.groups()
-        if master in ('input', 'output', 'wire', 'module'):
-            continue
-        for pin_match in re.finditer(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)', pins_text):
-            if pin_match.group(2):
-                connections.setdefault(clean(pin_match.group(2)), set()).add((clean(instance), pin_match.group(1)))
-    return connections
 
 
 def is_register(master):
@@ -400,16 +387,20 @@ def main():
     if removed_registers:
         raise SystemExit(f'cones.py: the patch removes registers: {removed_registers[:10]}')
 
-    # Base nets by structure and by simulated value, for the nets that the
-    # cones can share. Layout renames or removes some nets, so a net is shared
-    # only where the routed netlist still has it on the same driver pin.
-    layout = layout_connections(arguments.layout)
+    # Nets by structure and by simulated value in the routed netlist of the
+    # base, which the cones can share. Layout repair renames and rebuilds some
+    # logic, so the routed netlist's own functions are compared, not the
+    # synthesized ones.
+    layout = Netlist(arguments.layout)
+    layout.index(functions)
+    layout_structure = Structure(layout, functions)
+    layout_simulation = Simulation(layout, functions)
     base_by_key, base_by_value = {}, {}
-    for net in sorted(base.driver):
-        if net in base.ports or base.driver[net] not in layout.get(net, ()):
+    for net in sorted(layout.driver):
+        if net in layout.ports:
             continue
-        base_by_key.setdefault(base_structure.key(net), net)
-        base_by_value.setdefault(base_simulation.value(net), net)
+        base_by_key.setdefault(layout_structure.key(net), net)
+        base_by_value.setdefault(layout_simulation.value(net), net)
 
     # Copy each cone down to shared nets. A net shared by its value alone is
     # proved equal afterwards, and the walk is made again without those that
@@ -454,7 +445,7 @@ def main():
             stack += [net_in for pin_name, net_in in pins.items()
                       if functions[master][pin_name][0] == 'input']
         pending = sorted(by_value)
-        queries = [equality_query(base, patched, functions, [by_value[net]], [net]) for net in pending]
+        queries = [equality_query(layout, patched, functions, [by_value[net]], [net]) for net in pending]
         failed = [net for net, equal in zip(pending, prove_all(queries, arguments.jobs)) if not equal]
         print(f'cones.py: {len(pending)} nets shared by value, {len(failed)} refused by the solver')
         if not failed:

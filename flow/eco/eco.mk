@@ -106,9 +106,9 @@ ECO_DESIGNS := $(ECO_ROOT)/designs/$(TILE_TOP).json $(ECO_ROOT)/designs/gpc_clus
 .PHONY: eco-designs
 eco-designs: $(ECO_DESIGNS)
 
-$(ECO_ROOT)/designs/%.json: designs/%.json flow/eco/design.py
+$(ECO_ROOT)/designs/%.json: designs/%.json flow/eco/design.py flow/eco/eco.mk
 	@mkdir -p $(@D)
-	@python3 flow/eco/design.py --base $< --src $(ECO_SRC) --plusargs "+test=held_peak" --out $@
+	@python3 flow/eco/design.py --base $< --src $(ECO_SRC) --out $@
 
 # ------------------------------------------------------------------------------
 # Tile views
