@@ -21,7 +21,7 @@ ECO_FROZEN   := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/cells/*.sv model/*.
 # Sums
 # ------------------------------------------------------------------------------
 $(eval $(call tile_sum,$(ECO_ROOT)/src.sum,$(ECO_FROZEN) $(ECO_PATCHES),$(ECO_PATCHES)))
-$(eval $(call tile_sum,$(ECO_ROOT)/synth.sum,$(ECO_ROOT)/src.sum $(TILE_SDC) $(SIGNOFF_SDC) tools/synth.tcl,$(SYNTH) $(SYNTH_VERSION) $(TILE_VT)))
+$(eval $(call tile_sum,$(ECO_ROOT)/synth.sum,$(ECO_TILE_RTL) $(TILE_SDC) $(SIGNOFF_SDC) tools/synth.tcl,$(SYNTH) $(SYNTH_VERSION) $(TILE_VT)))
 $(eval $(call tile_sum,$(ECO_ROOT)/cones.sum,$(TILE_NETLIST) $(TILE_DIR)/final.v $(ECO_NETLIST) flow/eco/cones.py,$(TILE_LIBS)))
 
 ECO_TILE_ENV = $(TILE_LATE_ENV) ECO_DIR=$(ECO_TILE) ECO_CONES=$(ECO_CONES) \
@@ -55,7 +55,11 @@ $(ECO_SRC)/.patched: $(ECO_ROOT)/src.sum
 	done
 	@touch $@
 
-$(ECO_NETLIST): $(ECO_ROOT)/synth.sum $(ECO_SRC)/.patched
+# Synthesis reads the patched RTL alone, so a change of the bench's patch
+# leaves it as it is.
+$(ECO_TILE_RTL): $(ECO_SRC)/.patched ;
+
+$(ECO_NETLIST): $(ECO_ROOT)/synth.sum
 	@mkdir -p $(ECO_ROOT)/logs
 	@echo "eco: synthesis of the patched tile"
 	@$(call tile_run,$(SYNTH) TOP=$(TILE_TOP) FILES="$(ECO_TILE_RTL)" SDC=$(TILE_SDC) \
