@@ -237,7 +237,7 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
        bits 8:0 included, and removes and lists the cells that these replace
        (section 13.1).
      - ECO sign-off of the tile (``equiv`` and ``rtl`` against the patched
-       RTL, gate simulation of ``held_peak`` on the ECO netlist)
+       RTL, gate simulation of ``regs`` on the ECO netlist)
    * - E2
      - Nine or more new flops stitched into the nearest chain leave the
        chains 2,851 to 2,861 long, against a spread of one, and the scan
@@ -255,7 +255,8 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
      - Medium
      - The register records the peak of the held count, the count that the
        accept limit compares (interface, section 6.3).
-     - ``held_peak`` (burst that fills the combining entries first)
+     - ``regs``, held-peak part (burst that fills the combining entries
+       first)
    * - E4
      - A peak that software reads and then restarts by a write misses the
        cycles between the two accesses, at least 14 ``reg_clk`` cycles or
@@ -265,5 +266,5 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
      - ``HELD_PEAK`` is a snapshot. A ``SNAPSHOT`` write copies the live peak
        and restarts it from the current held count in the same cycle
        (interface, section 6.3).
-     - ``held_peak`` (burst across a ``SNAPSHOT`` write, checked cycle by
-       cycle against the model)
+     - ``regs``, held-peak part (adds aimed at the cycles before and after a
+       broadcast ``SNAPSHOT`` write, each read against the model)
