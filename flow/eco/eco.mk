@@ -231,3 +231,27 @@ eco-tile-equiv: $(ECO_TILE)/final.odb
 	@$(EQUIV) TOP=$(TILE_TOP) FILES="$(ECO_TILE_RTL)" LIBS="$(EQUIV_LIBS)" CLOCKS=clk HOLD=scan_en=0 \
 	  DROP_OUTPUTS=scan_out HINTS=$(ECO_ROOT)/synth/stages NETLIST=$(ECO_TILE)/final.v \
 	  WORK=$(EQUIV_DIR)/gpc_tile_$(ECO_NAME)
+
+# ------------------------------------------------------------------------------
+# Integration tables of release 1.1
+# ------------------------------------------------------------------------------
+ECO_INTEGRATION_DIR    := $(ECO_ROOT)/integration
+ECO_INTEGRATION_TABLES := doc/integration_tables_1.1.txt
+
+.PHONY: eco-integration-tables
+eco-integration-tables: eco-tile-views eco-cluster-views
+	@mkdir -p $(ECO_INTEGRATION_DIR)
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(INTEGRATION_LIBS_SS)";; TT) libs="$(INTEGRATION_LIBS_TT)";; FF) libs="$(INTEGRATION_LIBS_FF)";; esac; \
+	  INTEGRATION_CORNER=$$corner INTEGRATION_LIBS="$$libs" \
+	    INTEGRATION_CLUSTER_VIEWS=$(ECO_CLUSTER_VIEWS) INTEGRATION_TILE_VIEWS=$(ECO_TILE_VIEWS) \
+	    INTEGRATION_OUT=$(ECO_INTEGRATION_DIR)/clock_$$corner.txt \
+	    $(PNR) flow/report/integration.tcl > $(ECO_INTEGRATION_DIR)/clock_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO_INTEGRATION_DIR)/clock_$$corner.log; exit 1; }; \
+	done
+	@python3 flow/report/integration.py --views $(ECO_CLUSTER_VIEWS) --tile-views $(ECO_TILE_VIEWS) \
+	  --bumps $(CLUSTER_DIR)/bumps.csv \
+	  $(foreach corner,SS TT FF,--clock $(corner)=$(ECO_INTEGRATION_DIR)/clock_$(corner).txt) \
+	  --scan-tile $(ECO_TILE)/reports/scan_chains.txt \
+	  --scan-cluster $(CLUSTER_DIR)/reports/scan_chains.txt --out $(ECO_INTEGRATION_TABLES)
+	@echo "eco: $(ECO_INTEGRATION_TABLES) written"

@@ -120,11 +120,18 @@ proc target_net {kind master pin} {
 }
 
 # New flops become their scan twins, as the rest of the tile's flops are.
+# Synthesis gives each new clock gate the smallest cell, whose output slew
+# over nine flops broke the 60 ps clock-pin limit at TT (65 ps), so the gates
+# take the four-times cell.
+set gate_master ICGx4DC_ASAP7_75t_L
 set added {}
 set new_flops {}
 foreach cell $eco_cells {
   lassign $cell name master pins
   set scan_master [regsub {^DFF([HL])QN(x[0-9]+_)} $master {SDF\1\2}]
+  if {[string match ICG* $master]} {
+    set scan_master $gate_master
+  }
   set inst [odb::dbInst_create $block [$db findMaster $scan_master] [db_name $name]]
   if {$inst eq "NULL"} {
     error "tile_edit.tcl: cell $name ($scan_master) not made"
@@ -133,7 +140,7 @@ foreach cell $eco_cells {
     lassign $connection pin kind
     [$inst findITerm $pin] connect [target_net $kind $master $pin]
   }
-  if {$scan_master ne $master} {
+  if {[string match SDF* $scan_master]} {
     [$inst findITerm SE] connect [pin_net $flop_reference SE]
     lappend new_flops $inst
   }
