@@ -44,3 +44,25 @@ gpc_tile,setup_slack_ns,0.003311
 gpc_tile,synth_cells,25351
 gpc_tile,timed_endpoints,47284
 gpc_tile,wire_length_um,250429
+gpc_tile_held_peak,bench_accept_rate,1
+gpc_tile_held_peak,bench_busy1_end_ns,13656.8
+gpc_tile_held_peak,bench_busy1_start_ns,11667.1
+gpc_tile_held_peak,bench_cycles,39754
+gpc_tile_held_peak,bench_idle_end_ns,8288.3
+gpc_tile_held_peak,bench_idle_start_ns,7196.8
+gpc_tile_held_peak,bench_ipc_busy,0.9978
+gpc_tile_held_peak,bench_ipc_two_ready,0.4003
+gpc_tile_held_peak,bench_peak_end_ns,26036.8
+gpc_tile_held_peak,bench_peak_start_ns,20936.8
+gpc_tile_held_peak,cell_area_um2,6517.71
+gpc_tile_held_peak,core_area_um2,9636.1
+gpc_tile_held_peak,die_area_um2,10074.4
+gpc_tile_held_peak,excepted_endpoints,0
+gpc_tile_held_peak,exceptions,2
+gpc_tile_held_peak,hold_slack_ns,0.008006
+gpc_tile_held_peak,period_ns,0.909
+gpc_tile_held_peak,power_mw,8.01825
+gpc_tile_held_peak,setup_slack_ns,0.005551
+gpc_tile_held_peak,synth_cells,25521
+gpc_tile_held_peak,timed_endpoints,47360
+gpc_tile_held_peak,wire_length_um,252945
