@@ -368,3 +368,43 @@ Command                                         Result
 
 The run's name is given once and stays with the views of that layout until
 they are written from another.
+
+10 Release 1.1
+==============
+
+Release 1.1 adds the tile register ``HELD_PEAK`` at offset 0x0C9 (interface,
+section 6.3) as an ECO on the routed tile of release 1.0 (specification,
+section 13). The cluster's layout, netlist, parasitics, clock tree and
+wiring are those of release 1.0, and only the tile inside it changed. What
+it means for integration is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Change from release 1.0
+   * - Abstract (LEF)
+     - None. The ECO tile's LEF equals release 1.0's byte for byte
+       (``make eco-abstract``), and so does the cluster's.
+   * - Registers
+     - ``HELD_PEAK`` at 0x0C9 in every tile. A read of 0x0C9 returned 0 in
+       release 1.0.
+   * - Liberty
+     - Rewritten from the ECO tile and the cluster that holds it. The
+       boundary paths are the release's, so the figures move by the
+       extraction and repair of the changed nets alone.
+   * - Netlist and SPEF
+     - The tile's netlist and parasitics are new. The cluster's own netlist
+       and SPEF are release 1.0's.
+   * - GDS
+     - The tile's layout is new, and the cluster's GDS merges it.
+   * - Scan
+     - The tile's four chains hold 2,857, 2,856, 2,856 and 2,856 flops (2,851
+       to 2,852 before), with the same scan pins and chain ends. The longest
+       cluster chain is unchanged.
+
+``make eco-views`` writes the release 1.1 views to
+``build/eco/held_peak/tile/views`` and ``build/eco/held_peak/cluster/views``,
+and ``make eco-integration-tables`` writes the tables of these notes for them
+to ``doc/integration_tables_1.1.txt``.

@@ -33,3 +33,26 @@ Cluster FF     70.2         ``u_stop6.u_link_gate`` CLK                 128,976 
 
 The check's self-test still fails on its bad input (3,002.6 ps against a
 limit of 60 ps in the test case).
+
+2 Release 1.1 ECO
+=================
+
+Run K2 (``make eco-checks``) measured the same figures on the ECO layouts
+(tile of run E3, the release's cluster around it). Both modes again give the
+same figures.
+
+======= ====== ============ =========================================== ============
+Level   Corner Worst (ps)   Pin                                         Clock pins
+======= ====== ============ =========================================== ============
+Tile    SS     77.5         ``u_tile_regs.u_peak_gate`` CLK             14,921
+Tile    TT     56.5         ``u_tile_regs.u_peak_gate`` CLK             14,921
+Tile    FF     47.0         ``u_tile_regs.u_peak_gate`` CLK             14,921
+Cluster SS     81.3         ``u_mq1_t1.u_regfile/rclk`` (SRAM)          129,152
+Cluster TT     70.0         ``u_mq1_t1.u_regfile/rclk`` (SRAM)          129,152
+Cluster FF     70.2         ``u_stop6.u_link_gate`` CLK                 129,152
+======= ====== ============ =========================================== ============
+
+The tile's worst pin is now the clock input of the ECO's new live-peak gate,
+which hangs on the tree leaf of the snapshot gates beside it, and its slew
+at TT rose from 36.3 ps to 56.5 ps. The flops behind the new gates see 26.1 ps
+at TT (sign-off run S19, clock check). The cluster's figures are unchanged.

@@ -802,3 +802,90 @@ sources that were committed later in the stated commit.
      - --
      - 5,739
      - runs/signoff/cluster_S18.txt
+   * - P1
+     - 8b8964c
+     - tile RTL, proof that the ready queue never fills
+     - PASS, k-induction at depth 2 (17 s); self-test traces in both tasks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`mutant_tests`
+   * - K1
+     - dadd694
+     - T10 and C24, clock-tree slew figures (12 checks)
+     - figures only: tile 45.6 ps, cluster 81.3 ps at SS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`clock_slew`
+   * - E1
+     - 32195c9 (work tree)
+     - tile ECO on T10, nets shared by name
+     - routed, 0 DRC; not equivalent to the patched RTL (``cfg_rdata``,
+       ``held_peak_live``)
+     - +5.8 (flow)
+     - 0
+     - +8.2 (flow)
+     - --
+     - 0
+     - 31,398
+     - 6,518
+     - :doc:`eco_held_peak`
+   * - E2
+     - e1db8ee (work tree)
+     - tile ECO on T10, nets shared by proved function
+     - routed, 0 DRC, equivalent; clock-pin slew 65.4 ps at TT (limit 60)
+     - +6.1 (flow)
+     - 0
+     - +8.2 (flow)
+     - --
+     - 0
+     - 31,413
+     - 6,519
+     - :doc:`eco_held_peak`
+   * - E3
+     - 1661bbd
+     - tile ECO on T10, new gates ICGx4DC
+     - routed, 0 DRC, equivalent; clock-pin slew 26.1 ps at TT
+     - +5.6
+     - 0
+     - +8.0
+     - --
+     - 0
+     - 31,386
+     - 6,517
+     - :doc:`eco_held_peak`
+   * - S19
+     - 1661bbd
+     - tile ECO E3, full sign-off of gpc_tile_held_peak with --record
+     - SIGNOFF PASS; frozen placement and abstract kept; 227 added, 127
+       removed, 0 moved; 662 nets rerouted
+     - +5.6
+     - 0
+     - +8.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,518
+     - runs/signoff/tile_S19_eco.txt
+   * - K2
+     - 1661bbd
+     - ECO tile E3 in the release's cluster, project checks (``make eco-checks``)
+     - 48 checks pass, 12 clock-slew figures; flat setup +6.9 at SS, flat
+       hold +4.5 at FF
+     - +6.9 (flat)
+     - 0
+     - +4.5 (flat)
+     - --
+     - --
+     - --
+     - --
+     - runs/signoff/checks_K2_eco.txt

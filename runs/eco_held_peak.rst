@@ -1,0 +1,119 @@
+==========================================
+ Release 1.1: held-peak ECO on release 1.0
+==========================================
+
+Release 1.1 adds ``HELD_PEAK`` (interface, section 6.3) as a functional ECO
+on the routed tile of release 1.0 (run T10), with the cluster of release 1.0
+(run C24) kept as it is (specification, section 13). This record covers the
+ECO stages (``make eco``), the runs that shaped them and the figures against
+release 1.0.
+
+1 Stages
+========
+
+The ECO is a chain of make stages under ``build/eco/held_peak``, each redone
+when the content of its inputs changes.
+
+================ =============================== ==========================================================
+Stage            Script                          Work
+================ =============================== ==========================================================
+Patched copy     ``flow/eco/eco.mk``             rtl/, tb/ and model/ copied, the patches of
+                                                 ``eco/held_peak`` applied
+Synthesis        ``tools/synth.tcl``             the patched tile, with the release's script and settings
+Cones            ``flow/eco/cones.py``           registers whose next state differs, and the cells of
+                                                 their cones that the routed tile lacks
+Edit             ``flow/eco/tile_edit.tcl``      cones copied into the release's routed database, dead
+                                                 cells removed, new cells placed with the release's cells
+                                                 locked, chains, incremental routing, fill
+Repair           ``flow/eco/tile_repair.tcl``    setup to a 5 ps margin and hold, on the ECO's own cells
+                                                 and nets, with the release's cells locked and untouchable
+Final and views  ``flow/tile/final.tcl``,        netlist, parasitics, GDS, LEF, Liberty and SDC, as for
+                 ``flow/tile/views.tcl``         the base tile
+Abstract         ``eco-abstract``                the ECO tile's LEF compared byte for byte with release
+                                                 1.0's
+Cluster          ``flow/eco/eco.mk``             the release's cluster layout, netlist and parasitics,
+                                                 with the ECO tile's GDS merged
+================ =============================== ==========================================================
+
+2 Changed registers and cones
+=============================
+
+Synthesis of the patched RTL gave 25,521 cells against 25,351 for release
+1.0. Of the 11,407 registers and clock gates that both netlists have, 3,777
+have cones of the same structure, 7,630 differ in structure only and were
+proved equal one by one with Z3, and 9 differ in function: ``cfg_rdata`` bits
+8:0. With the 20 new registers (``held_peak`` and ``held_peak_live``, nine
+flops each, and their two clock gates), these are the registers that the ECO
+copies. Their cones were copied down to nets of the routed release netlist
+whose structure, or whose function as proved by Z3, is the same, which left
+177 logic cells to copy (197 cells with the new registers).
+
+The first ECO shared nets by their name and driver in the release's
+synthesized netlist. The ECO netlist then differed from the patched RTL at
+``cfg_rdata`` and ``held_peak_live`` (eqcheck: "the designs differ at
+cfg_rdata[6] in frame 4"; sign-off's ``equiv``: 18 of 11,425 registers).
+Layout repair had rebuilt logic under the synthesized names, so a net of the
+same name no longer carried the same function. The cones now compare with
+the routed netlist's own functions, and the ECO tile was proved equal to the
+patched RTL by eqcheck in 20 s and by sign-off's ``equiv`` and ``rtl``.
+
+3 Layout
+========
+
+The edit stage removed 127 cells of the release's read-data cones that the
+copied cones left without a load (listed in ``reports/eco_removed.txt``) and
+added the 197 cells. The new cells start at the mean place of the cells that
+they connect and take free sites there, near the register block and the
+read multiplexer's sources, while every release cell is locked. Each new flop
+joins the shortest chain ahead of that chain's nearest flop, never ahead of
+the first, so the chain ends stay where they are.
+
+The first sign-off of the ECO tile failed the clock-pin slew limit, 65.4 ps at
+TT against 60 ps, at the nine flops of the new ``u_peak_gate``, which
+synthesis had given the smallest gate cell. The new gates now take
+``ICGx4DC``, and the limit was met in the next run.
+
+4 Figures
+=========
+
+The figures of the ECO layouts are given below against release 1.0. Sign-off
+figures are from runs S19 (tile) and S20 (cluster), the rest from the
+project's checks on the ECO layouts (run K2) and on release 1.0 (runs S13
+and S14, checks of the clean build).
+
+==================================== ================= =================
+Figure                               Release 1.0       Release 1.1 ECO
+==================================== ================= =================
+Tile cells (fill and taps aside)     31,286            31,386
+Cells added / removed / moved        --                227 / 127 / 0 (S19)
+Tile nets rerouted                   --                662 (S19)
+Chain lengths                        2,851 to 2,852    2,856 to 2,857
+Tile utilization                     67.84%            68.00%
+Tile hold buffer area                2.16%             2.19%
+Tile setup, SS                       +3.3 ps (S8)      +5.6 ps (S19)
+Tile hold, FF                        +5.0 ps (S8)      +8.0 ps (S19)
+Flat setup, SS                       +13.8 ps          +6.9 ps
+Flat hold, FF                        +4.5 ps           +4.5 ps
+Tile insertion, SS                   252 ps            269 ps
+Tile skew, SS                        25 ps             42 ps
+Cluster insertion, SS                444 ps            461 ps
+Cluster skew, SS / TT / FF           67 / 63 / 61 ps   84 / 76 / 71 ps
+Flops behind clock gates             98.30% / 98.17%   98.30% / 98.17%
+SLVT share, tile / cluster           1.65% / 2.22%     1.65% / 2.23%
+==================================== ================= =================
+
+Flat setup fell from +13.8 ps to +6.9 ps. The worst flat path is now the
+ECO's read path inside each tile, from ``u_pipeline.if_pc`` through the
+instruction-store multiplexer and the copied cone to ``cfg_rdata[0]``. The
+repair round holds the ECO's own paths to 5 ps at the tile alone, and the
+release's cells on that path may not change, so the path keeps that margin
+and no more. The tile's worst setup (+5.6 ps on ``cfg_wdata[12]``) and every
+hold figure stay at or above release 1.0's. The new gates sit one gate below
+a leaf of the tile's tree, so the new flops are clocked later than the
+rest: insertion and skew grew at both levels, within their limits.
+
+5 Sign-off
+==========
+
+6 Not checked
+=============
