@@ -201,8 +201,11 @@ $(ECO_CLUSTER_VIEWS)/$(CLUSTER_TOP).lef: $(ECO_CLUSTER_FILES) $(ECO_CLUSTER)/fin
 	    cat $(ECO_CLUSTER)/final.spef; } > $(ECO_CLUSTER_VIEWS)/$(CLUSTER_TOP)_$$corner.spef; \
 	done
 
+# The cluster's views are named apart from the tile's, as the cluster layout
+# is release 1.0's (ECO_CLUSTER_RUN="C24 with tile E3").
+ECO_CLUSTER_RUN ?= $(ECO_RUN)
 $(ECO_CLUSTER_VIEWS)/$(CLUSTER_TOP).manifest: $(ECO_CLUSTER_VIEWS)/$(CLUSTER_TOP).lef
-	@python3 flow/views_manifest.py --level $(CLUSTER_TOP) --run "$(ECO_RUN)" \
+	@python3 flow/views_manifest.py --level $(CLUSTER_TOP) --run "$(ECO_CLUSTER_RUN)" \
 	  --layout $(ECO_CLUSTER)/final.odb --out $@ $(ECO_CLUSTER_VIEW_FILES)
 
 # ------------------------------------------------------------------------------
@@ -253,5 +256,5 @@ eco-integration-tables: eco-tile-views eco-cluster-views
 	  --bumps $(CLUSTER_DIR)/bumps.csv \
 	  $(foreach corner,SS TT FF,--clock $(corner)=$(ECO_INTEGRATION_DIR)/clock_$(corner).txt) \
 	  --scan-tile $(ECO_TILE)/reports/scan_chains.txt \
-	  --scan-cluster $(CLUSTER_DIR)/reports/scan_chains.txt --out $(ECO_INTEGRATION_TABLES)
+	  --scan-cluster $(CLUSTER_DIR)/reports/scan_chains.txt --target eco-integration-tables --out $(ECO_INTEGRATION_TABLES)
 	@echo "eco: $(ECO_INTEGRATION_TABLES) written"
