@@ -17,7 +17,7 @@ gds   = "build/eco/held_peak/cluster/final.gds"
 [frozen]
 start  = "build/cluster/final.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 [[goal]]
 figure = "cells_added"

@@ -162,11 +162,22 @@ eco-abstract: $(ECO_TILE_VIEWS)/$(TILE_TOP).lef $(TILE_VIEWS)/$(TILE_TOP).lef
 ECO_CLUSTER := $(ECO_ROOT)/cluster
 ECO_CLUSTER_FILES := $(addprefix $(ECO_CLUSTER)/final,.odb .def .v .spef)
 ECO_TILE_VIEW_SWAP = $(subst $(TILE_VIEWS)/,$(ECO_TILE_VIEWS)/,$(1))
+ECO_CLUSTER_LEFS = $(CLUSTER_LEFS) $(CLUSTER_SRAM_LEFS) $(ECO_TILE_VIEWS)/$(TILE_TOP).lef
 
 .PHONY: eco-cluster eco-cluster-views
 eco-cluster: $(ECO_CLUSTER)/final.gds
 
-$(ECO_CLUSTER)/final.%: $(CLUSTER_DIR)/final.% | eco-abstract
+# The layout is written again over the ECO tile's abstract; the netlist and
+# parasitics of the top are release 1.0's.
+$(ECO_CLUSTER)/final.def: $(CLUSTER_DIR)/final.def flow/eco/cluster_merge.tcl | eco-abstract
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "eco: cluster layout over the ECO tile's abstract"
+	@$(call tile_run,ECO_CLUSTER_LEFS="$(ECO_CLUSTER_LEFS)" ECO_START_DEF=$< ECO_CLUSTER_DIR=$(ECO_CLUSTER) \
+	  $(PNR) flow/eco/cluster_merge.tcl,$(ECO_CLUSTER)/logs/merge.log)
+
+$(ECO_CLUSTER)/final.odb: $(ECO_CLUSTER)/final.def ;
+
+$(ECO_CLUSTER)/final.v $(ECO_CLUSTER)/final.spef: $(ECO_CLUSTER)/final.%: $(CLUSTER_DIR)/final.% | eco-abstract
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@cmp -s $< $@ || cp $< $@
 
