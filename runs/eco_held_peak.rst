@@ -115,5 +115,52 @@ rest: insertion and skew grew at both levels, within their limits.
 5 Sign-off
 ==========
 
+Run S19 is the whole sign-off of ``signoff/gpc_tile_held_peak.toml`` with
+``--record``. It gave ``SIGNOFF PASS gpc_tile_held_peak``: every check passed
+or had nothing to judge, ``equiv`` and ``rtl`` against the patched RTL, gate
+simulation of the twelve runs on the synthesized and the ECO netlist, frozen
+placement (127 listed removals), pins, pin order and outline, and the goals
+(227 cells added of at most 340, 127 removed, none moved, 662 nets
+rerouted). The excerpt is in runs/signoff/tile_S19_eco.txt.
+
+Run S20, the whole sign-off of ``signoff/gpc_cluster_held_peak.toml``,
+passed every check but two. ``frozen`` refused to run, "frozen.start is the
+final layout itself", since the ECO cluster's DEF was a byte copy of
+release 1.0's, and the goals on the frozen figures then had no figures
+(runs/signoff/cluster_S20_eco.txt). The ECO stage now reads the release's
+DEF over the ECO tile's abstract and writes the layout again, so the start
+and the final layout are two files; the frozen check then passed with 27
+items and no cell added, moved or removed and no net rerouted. Run S21
+repeated the whole cluster sign-off on that layout and gave ``SIGNOFF PASS
+gpc_cluster_held_peak`` with every check that applies: frozen netlist, clock
+tree, placement, every layer's wires and vias, pins and outline, no cell
+added, moved or removed and no net rerouted, ``levels`` on the ECO tile,
+setup +29.7 ps and hold +6.0 ps as in release 1.0, and 171.34 mW
+(runs/signoff/cluster_S21_eco.txt).
+
+Sign-off's mutant draw of the ECO tile (S19) and of the ECO cluster (S20)
+fell on none of the new peak logic. A second draw of the tile (run M7,
+``--seed 2``) passed its bars but also missed the new logic, and it left
+seven survivors elsewhere (tile 11 again, a lost reset of one counter
+snapshot, two clock-request and gate-enable terms, a combining and a queue
+enable, and a high bit of the cycle counter). These survivors lie in the
+release's logic, which this draw reached for the first time, and have not
+been answered with tests.
+
 6 Not checked
 =============
+
+- No sign-off mutant judged the new peak logic. The held-peak part of the
+  ``regs`` run was seen to fail on release 1.0 and on six wrong versions of
+  that logic made by hand, outside sign-off.
+- The ECO's stages were not timed from a clean clone, and CI with its new
+  parts has not run yet.
+- Release 1.1 was not built from a clean checkout, so ``make signoff`` and
+  ``signoff run --release`` on the ECO configurations have not run.
+- The cone search proves each register that it leaves out, but its nets
+  shared by simulated value are proved only pairwise; the whole ECO netlist is
+  held to the patched RTL by eqcheck and by sign-off's ``equiv`` and
+  ``rtl``.
+- Sign-off's DRC draws windows; S19 drew 36 of the tile's 117, and it was not
+  checked which of them hold the ECO's cells. The router reported no
+  violation after the edit and after the repair.

@@ -889,3 +889,42 @@ sources that were committed later in the stated commit.
      - --
      - --
      - runs/signoff/checks_K2_eco.txt
+   * - S20
+     - 4cee783
+     - cluster C24 with ECO tiles E3, full sign-off of gpc_cluster_held_peak
+     - SIGNOFF FAIL: frozen refused a start equal to the final DEF, goals
+       without frozen figures; every other check passed
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 0 (deck)
+     - --
+     - 5,739
+     - runs/signoff/cluster_S20_eco.txt
+   * - M7
+     - 4cee783
+     - ECO tile, sign-off mutants with a second draw (--seed 2)
+     - PASS, 7 survivors in the release's logic, none in the new logic
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - runs/signoff/tile_M7_mutants_seed2.txt
+   * - S21
+     - 8af2248
+     - cluster C24 written again over the ECO tile's abstract, ECO tiles E3,
+       full sign-off of gpc_cluster_held_peak with --record
+     - SIGNOFF PASS; frozen: 0 cells added, moved or removed, 0 nets
+       rerouted; mutants 29 of 30 and 19 of 20 by the design's bench
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 0 (deck)
+     - --
+     - 5,739
+     - runs/signoff/cluster_S21_eco.txt

@@ -22,6 +22,29 @@ gpc_cluster,setup_slack_ns,0.029747
 gpc_cluster,synth_cells,19311
 gpc_cluster,timed_endpoints,46342
 gpc_cluster,wire_length_um,780617
+gpc_cluster_held_peak,bench_accept_rate,1
+gpc_cluster_held_peak,bench_busy1_end_ns,13656.8
+gpc_cluster_held_peak,bench_busy1_start_ns,11667.1
+gpc_cluster_held_peak,bench_cycles,39754
+gpc_cluster_held_peak,bench_idle_end_ns,8288.3
+gpc_cluster_held_peak,bench_idle_start_ns,7196.8
+gpc_cluster_held_peak,bench_ipc_busy,0.9978
+gpc_cluster_held_peak,bench_ipc_two_ready,0.4003
+gpc_cluster_held_peak,bench_peak_end_ns,26036.8
+gpc_cluster_held_peak,bench_peak_start_ns,20936.8
+gpc_cluster_held_peak,cell_area_um2,5738.64
+gpc_cluster_held_peak,core_area_um2,49315.4
+gpc_cluster_held_peak,die_area_um2,137296
+gpc_cluster_held_peak,excepted_endpoints,730
+gpc_cluster_held_peak,exceptions,12
+gpc_cluster_held_peak,hold_slack_ns,0.006016
+gpc_cluster_held_peak,max_delays_ns,0.909
+gpc_cluster_held_peak,period_ns,0.909
+gpc_cluster_held_peak,power_mw,171.344
+gpc_cluster_held_peak,setup_slack_ns,0.029747
+gpc_cluster_held_peak,synth_cells,19311
+gpc_cluster_held_peak,timed_endpoints,46342
+gpc_cluster_held_peak,wire_length_um,780617
 gpc_tile,bench_accept_rate,1
 gpc_tile,bench_busy1_end_ns,13656.8
 gpc_tile,bench_busy1_start_ns,11667.1
