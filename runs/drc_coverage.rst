@@ -44,3 +44,28 @@ checked.
 
 Run S9's default draw on the cluster of run C23 found 12 markers of M6.W.5
 on supply slivers, which the final stage now removes (runs/peak_signoff.rst).
+
+Release 1.1 ECO tile
+====================
+
+Run D3 is the DRC of the ECO tile (run E3): the default draw of S19 and
+nine further draws, ``signoff run signoff/gpc_tile_held_peak.toml --only
+drc --seed N`` with N from 1 to 9, each at ``-j 3`` or ``-j 4`` beside other
+runs and 13 to 18 minutes long. Every draw passed. The windows were tallied
+with ``flow/report/drc_windows.py --die 123.552 81.54``.
+
+======= ============== ============ ===========================
+Level   Run            New windows  Covered in all
+======= ============== ============ ===========================
+Tile    S19 (default)  36           36 of 117
+Tile    seeds 1 to 4   61           97
+Tile    seeds 5 to 9   11           108 of 117 (92.3%)
+======= ============== ============ ===========================
+
+The ECO's 227 new cells lie in 18 of the tile's windows. These were found
+once, by hand, from the places of the components that the ECO's DEF has and
+release 1.0's lacks, and no target repeats that step. The draws covered 16
+of the 18. The two left hold one cell (window column 3, row 1) and three
+cells (column 9, row 0), and were not checked, nor were nine other windows of
+the tile. The router reported no violation after the edit and after the
+repair.

@@ -68,6 +68,15 @@ read multiplexer's sources, while every release cell is locked. Each new flop
 joins the shortest chain ahead of that chain's nearest flop, never ahead of
 the first, so the chain ends stay where they are.
 
+.. image:: ../doc/images/tile_eco_final.png
+   :width: 600
+
+*The ECO tile of run E3, drawn by* ``make eco-tile-final``
+*(flow/tile/image.tcl) and scaled down. It differs from the release's
+tile (doc/images/tile_final.png) only in 227 cells, most of them in the
+lower left quarter (x 20 to 40 um, y 0 to 40 um), and the 662 nets routed
+again.*
+
 The first sign-off of the ECO tile failed the clock-pin slew limit, 65.4 ps at
 TT against 60 ps, at the nine flops of the new ``u_peak_gate``, which
 synthesis had given the smallest gate cell. The new gates now take
@@ -161,6 +170,7 @@ been answered with tests.
   shared by simulated value are proved only pairwise; the whole ECO netlist is
   held to the patched RTL by eqcheck and by sign-off's ``equiv`` and
   ``rtl``.
-- Sign-off's DRC draws windows; S19 drew 36 of the tile's 117, and it was not
-  checked which of them hold the ECO's cells. The router reported no
-  violation after the edit and after the repair.
+- Sign-off's DRC draws windows. Ten draws of the ECO tile (run D3,
+  runs/drc_coverage.rst) covered 108 of its 117 windows and 16 of the 18
+  that hold new cells, all clean; the other two hold four new cells and were
+  not checked.

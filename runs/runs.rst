@@ -928,3 +928,15 @@ sources that were committed later in the stated commit.
      - --
      - 5,739
      - runs/signoff/cluster_S21_eco.txt
+   * - D3
+     - 8af2248
+     - ECO tile E3, DRC draws with seeds 1 to 9 beside S19's
+     - all clean; 108 of 117 windows, 16 of the 18 with new cells
+     - --
+     - --
+     - --
+     - --
+     - 0 (deck)
+     - --
+     - --
+     - :doc:`drc_coverage`
