@@ -39,7 +39,7 @@ Cluster          ``flow/eco/eco.mk``             the release's cluster layout, n
 =============================
 
 Synthesis of the patched RTL gave 25,521 cells against 25,351 for release
-1.0. Of the 11,407 registers and clock gates that both netlists have, 3,777
+1.0. Of the 11,756 registers and clock gates that both netlists have, 4,117
 have cones of the same structure, 7,630 differ in structure only and were
 proved equal one by one with Z3, and 9 differ in function: ``cfg_rdata`` bits
 8:0. With the 20 new registers (``held_peak`` and ``held_peak_live``, nine
@@ -50,12 +50,13 @@ whose structure, or whose function as proved by Z3, is the same, which left
 
 The first ECO shared nets by their name and driver in the release's
 synthesized netlist. The ECO netlist then differed from the patched RTL at
-``cfg_rdata`` and ``held_peak_live`` (eqcheck: "the designs differ at
-cfg_rdata[6] in frame 4"; sign-off's ``equiv``: 18 of 11,425 registers).
+``cfg_rdata`` and ``held_peak_live`` (the equivalence check, ``make
+eco-tile-equiv``, found ``cfg_rdata[6]`` different; sign-off's ``equiv`` found
+18 of 11,425 registers).
 Layout repair had rebuilt logic under the synthesized names, so a net of the
 same name no longer carried the same function. The cones now compare with
 the routed netlist's own functions, and the ECO tile was proved equal to the
-patched RTL by eqcheck in 20 s and by sign-off's ``equiv`` and ``rtl``.
+patched RTL by the equivalence check in 20 s and by sign-off's ``equiv`` and ``rtl``.
 
 3 Layout
 ========
@@ -168,7 +169,7 @@ been answered with tests.
   ``signoff run --release`` on the ECO configurations have not run.
 - The cone search proves each register that it leaves out, but its nets
   shared by simulated value are proved only pairwise; the whole ECO netlist is
-  held to the patched RTL by eqcheck and by sign-off's ``equiv`` and
+  held to the patched RTL by the equivalence check and by sign-off's ``equiv`` and
   ``rtl``.
 - Sign-off's DRC draws windows. Ten draws of the ECO tile (run D3,
   runs/drc_coverage.rst) covered 108 of its 117 windows and 16 of the 18
