@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# formal.mk : proofs of the tile's clock requests and ready queue
+# formal.mk : tile proofs: clock requests, ready queue, held peak
 # ------------------------------------------------------------------------------
 
 FORMAL_DIR   := build/formal
@@ -123,5 +123,81 @@ formal-ready-queue-selftest:
 	  echo "selftest formal-ready-queue: eight contexts queue under the protocol"; \
 	else \
 	  echo "selftest formal-ready-queue: no eight queued contexts under the protocol (status '$$status')"; \
+	  exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Held-message peak
+# ------------------------------------------------------------------------------
+.PHONY: formal-held-peak formal-held-peak-selftest
+
+# the patched register block of release 1.1, made by eco-src
+HELD_PEAK_RTL := $(filter %/gpc_pkg.sv %/gpc_clock_gate.sv %/gpc_tile_regs.sv,$(ECO_TILE_RTL))
+
+# $(call held_peak_model,TASK,LATE COUNT,MODEL OPTIONS): the register block
+# under the rule, with the held count late by a cycle when LATE COUNT is 1
+define held_peak_model
+mkdir -p $(FORMAL_DIR); \
+HELD_PEAK_RTL="$(HELD_PEAK_RTL)" FORMAL_DESIGN=$(FORMAL_DIR)/held_peak_$(1)_design.json LATE_COUNT=$(2) \
+  yosys -q -l $(FORMAL_DIR)/held_peak_$(1)_design.log -c $(FORMAL_TESTS)/held_peak_prep.tcl \
+  || { echo "formal: elaboration failed, see $(FORMAL_DIR)/held_peak_$(1)_design.log"; exit 1; }; \
+python3 $(FORMAL_TESTS)/held_peak_model.py $(3) $(FORMAL_DIR)/held_peak_$(1)_design.json \
+  $(FORMAL_DIR)/held_peak_$(1).json > $(FORMAL_DIR)/held_peak_$(1)_model.txt \
+  || { cat $(FORMAL_DIR)/held_peak_$(1)_model.txt; exit 1; }; \
+cat $(FORMAL_DIR)/held_peak_$(1)_model.txt
+endef
+
+# $(call held_peak_run,TASK): as formal_run, for the peak's tasks
+define held_peak_run
+FORMAL_OUT=$(CURDIR)/$(FORMAL_DIR) timeout 1000 sby -f --prefix $(FORMAL_DIR)/held_peak \
+  $(FORMAL_TESTS)/held_peak.sby $(1) > $(FORMAL_DIR)/held_peak_$(1).log 2>&1; \
+grep -E 'summary: (Elapsed clock|engine_|counterexample|  failed|  reached|successful)|DONE' \
+  $(FORMAL_DIR)/held_peak_$(1).log | sed 's/^SBY *[0-9:]* //'; \
+status=$$(cut -d' ' -f1 $(FORMAL_DIR)/held_peak_$(1)/status 2>/dev/null)
+endef
+
+# $(call held_peak_trace,TASK): a trace from reset to a wrong read of HELD_PEAK
+define held_peak_trace
+[ "$$status" = FAIL ] && [ -s $(FORMAL_DIR)/held_peak_$(1)/engine_0/trace.vcd ] \
+  && grep -q 'failed assertion held_peak_env.read_value ' $(FORMAL_DIR)/held_peak_$(1).log
+endef
+
+# Only a proof passes. The self-test needs a wrong read on each of two wrong
+# versions, one whose SNAPSHOT write leaves the live peak as it is and one
+# that sees the held count a cycle late, and each of the five cases reached
+# on the right one.
+formal-held-peak: $(HELD_PEAK_RTL)
+	@$(call held_peak_model,prove,0,)
+	@$(call held_peak_run,prove); \
+	if [ "$$status" = PASS ]; then \
+	  echo "formal-held-peak: PASS, HELD_PEAK and the live peak follow the rule in every cycle"; \
+	else \
+	  echo "formal-held-peak: FAIL, solver status '$$status'"; exit 1; \
+	fi
+
+formal-held-peak-selftest: $(HELD_PEAK_RTL)
+	@$(call held_peak_model,restart,0,--no-restart)
+	@$(call held_peak_run,restart); \
+	if $(call held_peak_trace,restart); then \
+	  echo "selftest formal-held-peak: a SNAPSHOT write that keeps the live peak reads wrong"; \
+	else \
+	  echo "selftest formal-held-peak: no wrong read with the live peak kept (status '$$status')"; \
+	  exit 1; \
+	fi
+	@$(call held_peak_model,late,1,)
+	@$(call held_peak_run,late); \
+	if $(call held_peak_trace,late); then \
+	  echo "selftest formal-held-peak: a held count a cycle late reads wrong"; \
+	else \
+	  echo "selftest formal-held-peak: no wrong read with the count a cycle late (status '$$status')"; \
+	  exit 1; \
+	fi
+	@$(call held_peak_model,reach,0,)
+	@$(call held_peak_run,reach); \
+	reached=$$(grep -c 'reached cover statement' $(FORMAL_DIR)/held_peak_reach.log); \
+	if [ "$$status" = PASS ] && [ "$$reached" -eq 5 ]; then \
+	  echo "selftest formal-held-peak: all five cases reached"; \
+	else \
+	  echo "selftest formal-held-peak: $$reached of five cases reached (status '$$status')"; \
 	  exit 1; \
 	fi
