@@ -267,4 +267,6 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
        and restarts it from the current held count in the same cycle
        (interface, section 6.3).
      - ``regs``, held-peak part (adds aimed at the cycles before and after a
-       broadcast ``SNAPSHOT`` write, each read against the model)
+       broadcast ``SNAPSHOT`` write, each read against the model). The exact
+       cycle of the restart is proved on the register block
+       (``formal-held-peak``, run P2).

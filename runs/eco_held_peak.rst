@@ -5,8 +5,8 @@
 Release 1.1 adds ``HELD_PEAK`` (interface, section 6.3) as a functional ECO
 on the routed tile of release 1.0 (run T10), with the cluster of release 1.0
 (run C24) kept as it is (specification, section 13). This record covers the
-ECO stages (``make eco``), the runs that shaped them and the figures against
-release 1.0.
+ECO stages (``make eco``), the runs that shaped them, the figures against
+release 1.0 and the proof of the peak rule.
 
 1 Stages
 ========
@@ -157,12 +157,158 @@ enable, and a high bit of the cycle counter). These survivors lie in the
 release's logic, which this draw reached for the first time, and have not
 been answered with tests.
 
-6 Not checked
+6 Proof of the peak rule
+========================
+
+The testbench sees the tiles only at the cluster's ports, so it bounds the
+cycle of a ``SNAPSHOT`` write but cannot observe it. Run P2 proves the rule
+of the interface, section 6.3, cycle by cycle on the register block of the
+patched copy (``gpc_tile_regs`` in ``build/eco/held_peak/src``, built by
+``make eco-src``). ``make formal-held-peak`` elaborates the block under a
+small top that holds a reference of the rule and the partner of the ``cfg``
+port (``tests/formal/held_peak_env.sv``). The clock gates are taken as flop
+enables, as in the clock request proof (Tile: clock request proof,
+section 1).
+
+Both clock pins of the block get the root clock. This rests on the clock
+request proof, which shows that the tile's root gate changes no flop and no
+output. CI runs that proof on the release 1.0 RTL, so it was also run by hand
+on the patched copy (``make formal-clock-request`` with ``FORMAL_RTL`` set to
+the patched files). It passed by k-induction at depth 2 in 36 s, over 583
+flop cells of 11,451 bits, 2 cells and 18 bits more than release 1.0.
+
+6.1 Rule
+--------
+
+The reference is written from the interface alone. Cycle n is a cycle of
+``clk``, H(n) is the block's ``held_count`` input in cycle n, and the core
+reset is the block's ``rst_n`` input low. The reference keeps the highest
+count of the open interval over its cycles before the current one, with a
+flag for an interval that has no cycle yet. Its parts are listed below.
+
+=============================================== ==================================================
+Event                                           Reference
+=============================================== ==================================================
+Cycle n of an interval, no write                The interval's highest count takes H(n) into
+                                                account at the end of the cycle
+``SNAPSHOT`` write in cycle w (``cfg_req`` at   The copy becomes the highest H over cycles s to
+0x082 in cycle w-1, core out of reset in w)     w-1, or 0 when w equals s, where s is the cycle of
+                                                the previous write or the first cycle out of
+                                                reset. The next interval starts with H(w)
+Core reset in cycle n                           Copy and interval cleared at the end of n. A read
+                                                asked in reset finds 0
+Read of 0x0C9                                   Bits 8:0 return the copy as it stood in the cycle
+                                                of the request, bits 31:9 return 0
+=============================================== ==================================================
+
+The checks below hold in every cycle after the first. The first three are
+the claim. ``answer_in_time`` also makes sure that the read check is not
+met vacuously by a read that is never answered, and ``access_stage`` is an
+invariant that the induction needs.
+
+==================== =====================================================================
+Check                Condition
+==================== =====================================================================
+``read_value``       The answer to a read of ``HELD_PEAK`` is the reference's copy as of
+                     its request
+``copy_as_rule``     ``held_peak`` equals the reference's copy
+``live_as_rule``     ``held_peak_live`` equals the open interval's highest count, or 0
+                     while the interval has no cycle
+``answer_in_time``   Every access is answered within 8 cycles (specification, section 2.8)
+``access_stage``     The access in flight is in the input flop, ``respond`` or ``cfg_ack``
+                     as its age gives, and no other access is in the block
+==================== =====================================================================
+
+6.2 Inputs and assumptions
+--------------------------
+
+The inputs of the block are treated as given below.
+
+============================================ ===============================================
+Input                                        Treatment
+============================================ ===============================================
+``held_count``                               Free in every cycle, 0 to 511
+``rst_n``                                    Low in the first cycle, then free, so resets of
+                                             any length from one cycle on
+``cfg_req``, ``cfg_write``, ``cfg_addr``,    Free, under the handshake below. Requests in
+``cfg_wdata``                                reset are allowed
+``fetch_pc``, ``handler_index``,             Free in every cycle
+``error_*``, ``queue_level``, ``ev_*``
+``clk``, ``free_clk``                        Both the root clock
+``scan_en``                                  0 (functional mode)
+============================================ ===============================================
+
+The only assumptions are the first reset and the handshake of the
+specification, section 4.2: no ``cfg_req`` while an access is outstanding,
+except in the cycle of its ``cfg_ack``. A cycle of reset ends the access in
+flight, since the block drops it. The interface bounds H(n) at 250, but the
+proof does not need the bound, since the peak logic only compares and copies
+nine bits, so every 9-bit count is covered.
+
+6.3 Results
+-----------
+
+SBY with smtbmc and Z3 proves the checks by k-induction at depth 3. Two steps
+are not enough, because a read's answer then reaches back only to the cycle
+after its request, where nothing ties the copy being read to the one that
+the reference took. With three steps the induction reaches the request's
+cycle, where ``copy_as_rule`` holds.
+
+The self-test ``make formal-held-peak-selftest`` runs two bounded searches
+from reset (16 cycles) on wrong versions, with only ``read_value`` kept, and
+passes only if each ends in a trace with a wrong read at the port. In the
+first, the SNAPSHOT write is taken out of the enable of the live peak's
+gate, so that a write no longer restarts the live peak. In the second, the
+block sees the held count a cycle late. A cover task then has to reach five
+cases on the right version: a write in the first cycle out of reset, a write
+in a cycle where the count changes with a peak above 248, a read asked in
+reset, a read of a peak above 248, and such a read asked in the cycle of the
+write's answer. The results are given below.
+
+============================= ================================ ========================================= ======
+Target and task               Change                           Result                                    Time
+============================= ================================ ========================================= ======
+Proof                         None                             PASS, base case and induction             2-4 s
+Self-test, restart            SNAPSHOT kept from the live      Read at step 10 returns 256 against 65    13-19 s
+                              peak's gate                      (192 against 145 in another run)
+Self-test, late               Count a cycle late               Read at step 7 returns 0 against 1        3-4 s
+Self-test, reach              None                             All five cases, by step 7                 1 s
+============================= ================================ ========================================= ======
+
+The times are the elapsed time of each task over five runs on a loaded
+machine, and the proof's base case and induction run side by side. With
+elaboration, and from a fresh patched copy, the proof target took 5.6 s to
+7.5 s and the self-test 24 s to 31 s. The proof ends with these lines:
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc z3) returned pass for basecase
+   summary: engine_0 (smtbmc z3) returned pass for induction
+   summary: successful proof by k-induction.
+
+The proof target was also run on three copies of the block outside the
+repository, given through ``HELD_PEAK_RTL``. With the SNAPSHOT write out of
+the live peak's gate it failed on ``live_as_rule`` (``FAIL, solver status
+'UNKNOWN'``, since the base case of three steps is too short for a trace),
+and with a copy that also takes the count of cycle w it failed at step 2 on
+``copy_as_rule``. With the live peak loading on an equal count as well
+(``>=``), which changes no value, it passed.
+
+The proof covers the block's RTL from its ``held_count`` input on. How the
+receive port forms the count (a message on the pins in cycle n counted from
+n+2), the tile's reset register and the cluster's register block are
+outside it and stay checked by the testbench within its bounds. The gate
+model takes each enable as settled before the edge, and the netlist is held
+to the RTL by the equivalence checks of run S19.
+
+7 Not checked
 =============
 
 - No sign-off mutant judged the new peak logic. The held-peak part of the
   ``regs`` run was seen to fail on release 1.0 and on six wrong versions of
-  that logic made by hand, outside sign-off.
+  that logic made by hand, outside sign-off. The proof of section 6 covers
+  the logic on the RTL, and its self-test finds two wrong versions.
+- The held-peak proof and its self-test are not yet parts of CI.
 - The ECO's stages were not timed from a clean clone, and CI with its new
   parts has not run yet.
 - Release 1.1 was not built from a clean checkout, so ``make signoff`` and
