@@ -157,6 +157,31 @@ enable, and a high bit of the cycle counter). These survivors lie in the
 release's logic, which this draw reached for the first time, and have not
 been answered with tests.
 
+Since no mutant draw reaches the peak logic, the tile's configuration plants
+ten wrong versions of it as faults (``eco/held_peak/faults``), each a patch on
+the patched sources that must fail the bench. The faults run (``--only
+faults -j 4``) caught all ten in 884 s, each by the first failure listed
+below. The bench was not changed. On the correct patched RTL the twelve runs
+passed in 40.7 s together.
+
+The faults and the failures that caught them are listed below.
+
+===================================== ============================================================
+Fault                                 First failure
+===================================== ============================================================
+held_peak_no_restart                  ``regs``, after the drain: tile 0 reads 248, expected 0
+held_peak_queue_level                 ``regs``, at the accept limit: tile 0 reads 232, expected 248
+held_peak_late_snapshot               ``regs``, E4 round 0: tile 1 reads 5 and 5, expected 6 and 5
+held_peak_restart_zero                ``regs``, E4 round 0: tile 2 reads 5 and 5, expected 6 and 5
+held_peak_snapshot_kept_in_reset      ``regs``, first read of tile 7 after ``rst_n`` gives 105
+held_peak_live_kept_in_reset          ``regs``, live peak after ``rst_n``: tile 7 reads 115, expected 0
+held_count_without_entries            ``regs``, at the accept limit: tile 0 reads 232, expected 248
+held_count_without_update             ``regs``, E4 round 0: tile 0 reads 5 and 5, expected 6 and 5
+held_peak_late_compare                ``regs``, E4 round 0: tile 1 reads 5 and 5, expected 6 and 5
+broadcast_one_tile                    every run, first in ``workload`` (two ready contexts ran 0
+                                      instructions per cycle)
+===================================== ============================================================
+
 6 Proof of the peak rule
 ========================
 
@@ -304,10 +329,17 @@ to the RTL by the equivalence checks of run S19.
 7 Not checked
 =============
 
-- No sign-off mutant judged the new peak logic. The held-peak part of the
-  ``regs`` run was seen to fail on release 1.0 and on six wrong versions of
-  that logic made by hand, outside sign-off. The proof of section 6 covers
-  the logic on the RTL, and its self-test finds two wrong versions.
+- No sign-off mutant judged the new peak logic. It is judged by the ten
+  planted faults of section 5 and, on the RTL, by the proof of section 6.
+- A version whose live peak compares, loads and restarts from a registered
+  copy of the held count moves both ends of each interval one cycle late, so
+  the count of cycle w-1 falls into the next interval. Built by hand, it
+  passed the ``regs`` run, where the E4 adds fell before, after, after and
+  after the write instead of before, before, after and after. The bench sees
+  only the cluster's ports, and the interface states no counter's cycle
+  against a ``SNAPSHOT`` write, so it has no reference for cycle w. This
+  version is not planted. The proof's self-test version that sees the held
+  count a cycle late is this change, and the proof finds it.
 - The held-peak proof and its self-test are not yet parts of CI.
 - The ECO's stages were not timed from a clean clone, and CI with its new
   parts has not run yet.

@@ -186,3 +186,48 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
+
+# ------------------------------------------------------------------------------
+# Planted faults of the held-peak logic
+# ------------------------------------------------------------------------------
+# Each patch applies to the patched copy of the sources and must fail the
+# bench.
+[[fault]]
+patch = "eco/held_peak/faults/held_peak_no_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/held_peak/faults/held_peak_queue_level.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/held_peak/faults/held_peak_late_snapshot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/held_peak/faults/held_peak_restart_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/held_peak/faults/held_peak_snapshot_kept_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/held_peak/faults/held_peak_live_kept_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/held_peak/faults/held_count_without_entries.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/held_peak/faults/held_count_without_update.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/held_peak/faults/held_peak_late_compare.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/held_peak/faults/broadcast_one_tile.patch"
+fails = "bench"

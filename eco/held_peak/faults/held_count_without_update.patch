@@ -1,0 +1,61 @@
+deliberate test bug: the held count is built from the message queue and the
+combining entries and leaves out the message in the update stage.
+
+diff -ruN a/build/eco/held_peak/src/rtl/gpc_combine.sv b/build/eco/held_peak/src/rtl/gpc_combine.sv
+--- a/build/eco/held_peak/src/rtl/gpc_combine.sv
++++ b/build/eco/held_peak/src/rtl/gpc_combine.sv
+@@ -18,6 +18,7 @@
+   output logic        queue_write_possible,
+   output logic        clock_request,
+   output logic [63:0] queue_wdata,
++  output logic [4:0]  entry_count,
+ 
+   // a message was merged into an entry
+   output logic        merged
+@@ -237,6 +238,13 @@
+   assign entry_wdata = {update_msg[63:KEY_LO], write_arg, write_value};
+   assign merged      = update_valid & update_merge;
+ 
++  always_comb begin
++    entry_count = '0;
++    for (int i = 0; i < SLOTS; i++) begin
++      entry_count = entry_count + 5'(entry_valid[i]);
++    end
++  end
++
+   // ===========================================================================
+   // Entries
+   // ===========================================================================
+diff -ruN a/build/eco/held_peak/src/rtl/gpc_msgpath.sv b/build/eco/held_peak/src/rtl/gpc_msgpath.sv
+--- a/build/eco/held_peak/src/rtl/gpc_msgpath.sv
++++ b/build/eco/held_peak/src/rtl/gpc_msgpath.sv
+@@ -94,6 +94,7 @@
+   logic        match_valid;
+   logic [63:0] match_msg;
+   logic        merged;
++  logic [4:0]  entry_count;
+   logic        queue_write;
+   logic        queue_write_possible;
+   logic [63:0] queue_wdata;
+@@ -121,7 +122,7 @@
+     .merged        (merged),
+     .dispatched    (dispatch),
+     .ev_accept     (ev_accept),
+-    .held_count    (held_count),
++    .held_count    (),
+     .clock_request (unit_request[0])
+   );
+ 
+@@ -140,10 +141,12 @@
+     .queue_write_possible (queue_write_possible),
+     .clock_request        (unit_request[1]),
+     .queue_wdata          (queue_wdata),
++    .entry_count          (entry_count),
+     .merged               (merged)
+   );
+ 
+   assign ev_combine = merged;
++  assign held_count = queue_level + 9'(entry_count);
+ 
+   // ===========================================================================
+   // Message queue
