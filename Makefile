@@ -95,7 +95,8 @@ CI_TILE     := signoff-layout-tile signoff-early-tile tile-equiv tile-equiv-self
 CI_CLUSTER  := signoff-layout-cluster cluster-equiv cluster-equiv-selftest cluster-check signoff-early-cluster
 CI_BENCH    := signoff-bench-tile signoff-bench-cluster
 CI_SELFTEST := checks-selftest formal-clock-request formal-clock-request-selftest \
-               formal-ready-queue formal-ready-queue-selftest
+               formal-ready-queue formal-ready-queue-selftest formal-clock-request-eco \
+               formal-held-peak formal-held-peak-selftest
 CI_ECO      := eco-tile-final eco-tile-equiv eco-ci-cluster signoff-bench-eco
 CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST) $(CI_ECO)
 
@@ -129,11 +130,14 @@ ci_after_cluster-equiv-selftest        := cluster-equiv
 ci_after_cluster-check                 := cluster-equiv-selftest
 ci_after_signoff-early-cluster         := cluster-check
 ci_after_signoff-bench-cluster         := signoff-bench-tile
-ci_after_signoff-bench-eco             := formal-ready-queue-selftest
+ci_after_signoff-bench-eco             := formal-held-peak-selftest
 ci_after_formal-clock-request          := checks-selftest
 ci_after_formal-clock-request-selftest := formal-clock-request
 ci_after_formal-ready-queue             := formal-clock-request-selftest
 ci_after_formal-ready-queue-selftest    := formal-ready-queue
+ci_after_formal-clock-request-eco       := formal-ready-queue-selftest
+ci_after_formal-held-peak               := formal-clock-request-eco
+ci_after_formal-held-peak-selftest      := formal-held-peak
 
 $(foreach part,$(CI_PARTS),\
   $(eval ci-part-$(part): $(addprefix ci-part-,$(ci_needs_$(part)) $(ci_after_$(part)))))
@@ -182,17 +186,29 @@ test: ci
 # Full sign-off of both levels, outside CI
 # ------------------------------------------------------------------------------
 # Every part runs, so one miss does not hide the others; the drop map is drawn
-# from the cluster's drop analysis at 1.25 times its peak load.
+# from the cluster's drop analysis at 1.25 times its peak load. The project
+# checks of both releases run beside the sign-off runs at a lower priority,
+# and their logs are shown once the sign-off runs end.
+SIGNOFF_CHECKS_LOG := $(SIGNOFF_OUT)/project_checks
+
 signoff: tile-final tile-views cluster-final cluster-views eco eco-views
-	@status=0; \
+	@status=0; rm -rf $(SIGNOFF_CHECKS_LOG); mkdir -p $(SIGNOFF_CHECKS_LOG); \
+	( nice -n 10 $(MAKE) --no-print-directory checks > $(SIGNOFF_CHECKS_LOG)/release_1.0.log 2>&1; \
+	  echo $$? > $(SIGNOFF_CHECKS_LOG)/release_1.0.status; \
+	  nice -n 10 $(MAKE) --no-print-directory eco-checks > $(SIGNOFF_CHECKS_LOG)/release_1.1.log 2>&1; \
+	  echo $$? > $(SIGNOFF_CHECKS_LOG)/release_1.1.status ) & checks=$$!; \
 	$(SIGNOFF) run signoff/gpc_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/gpc_cluster.toml || status=1; \
 	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster/ir > $(SIGNOFF_OUT)/gpc_cluster_drop_map.txt \
 	  && cat $(SIGNOFF_OUT)/gpc_cluster_drop_map.txt || status=1; \
-	$(MAKE) checks || status=1; \
 	$(SIGNOFF) run signoff/gpc_tile_held_peak.toml || status=1; \
 	$(SIGNOFF) run signoff/gpc_cluster_held_peak.toml || status=1; \
 	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster_held_peak/ir > $(SIGNOFF_OUT)/gpc_cluster_held_peak_drop_map.txt \
 	  && cat $(SIGNOFF_OUT)/gpc_cluster_held_peak_drop_map.txt || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	wait $$checks; \
+	for release in 1.0 1.1; do \
+	  echo "project checks of release $$release:"; \
+	  cat $(SIGNOFF_CHECKS_LOG)/release_$$release.log; \
+	  test "$$(cat $(SIGNOFF_CHECKS_LOG)/release_$$release.status 2>/dev/null)" = 0 || status=1; \
+	done; \
 	exit $$status

@@ -201,3 +201,13 @@ formal-held-peak-selftest: $(HELD_PEAK_RTL)
 	  echo "selftest formal-held-peak: $$reached of five cases reached (status '$$status')"; \
 	  exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Clock request proof on the patched tile
+# ------------------------------------------------------------------------------
+# The held-peak proof gives the register block the root clock, which the
+# clock request proof allows only if it holds on the patched tile as well.
+.PHONY: formal-clock-request-eco
+
+formal-clock-request-eco: $(ECO_TILE_RTL)
+	@$(MAKE) --no-print-directory formal-clock-request FORMAL_RTL="$(ECO_TILE_RTL)" FORMAL_DIR=$(FORMAL_DIR)/eco
