@@ -64,11 +64,17 @@ CI3   053ce24            PASS, exit status 0, every part      45.3 min   4.44 h 
                          passed                                                         max 28.0
 CI4   4cf2746, on the    PASS                                 27.7 min   --           --
       CI service
+CI5   cc9913b, on the    PASS                                 27.9 min   --           --
+      CI service
 ===== ================== ==================================== ========== ============ ===========
 
 CI4 is the CI service's own run of commit 4cf2746 once it had landed, which
-passed in 1,661 s. The service reports only the outcome and the time, so its
-cores and load are not known here.
+passed in 1,661 s. CI5 is the service's run of cc9913b, the first with the
+ECO's parts (the ECO tile through detailed routing, its equivalence check,
+the cluster merge and the ECO bench) and the ready-queue proof, which passed
+in 1,673 s, 12 s more than CI4. The service reports only the outcome and the
+time, so its cores and load are not known here, and no clean clone of
+cc9913b was timed on this machine.
 
 In CI1 the runner's environment had no ``FLOW_HOME``, and synthesis reads
 the kit's path from it, so the layout stopped at its first step. ``.ci/run``
