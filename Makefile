@@ -96,7 +96,8 @@ CI_CLUSTER  := signoff-layout-cluster cluster-equiv cluster-equiv-selftest clust
 CI_BENCH    := signoff-bench-tile signoff-bench-cluster
 CI_SELFTEST := checks-selftest formal-clock-request formal-clock-request-selftest \
                formal-ready-queue formal-ready-queue-selftest formal-clock-request-eco \
-               formal-held-peak formal-held-peak-selftest
+               formal-held-peak formal-held-peak-selftest formal-combine-terms \
+               formal-combine-terms-selftest formal-rx-request
 CI_ECO      := eco-tile-final eco-tile-equiv eco-ci-cluster signoff-bench-eco
 CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST) $(CI_ECO)
 
@@ -130,7 +131,7 @@ ci_after_cluster-equiv-selftest        := cluster-equiv
 ci_after_cluster-check                 := cluster-equiv-selftest
 ci_after_signoff-early-cluster         := cluster-check
 ci_after_signoff-bench-cluster         := signoff-bench-tile
-ci_after_signoff-bench-eco             := formal-held-peak-selftest
+ci_after_signoff-bench-eco             := formal-rx-request
 ci_after_formal-clock-request          := checks-selftest
 ci_after_formal-clock-request-selftest := formal-clock-request
 ci_after_formal-ready-queue             := formal-clock-request-selftest
@@ -138,6 +139,9 @@ ci_after_formal-ready-queue-selftest    := formal-ready-queue
 ci_after_formal-clock-request-eco       := formal-ready-queue-selftest
 ci_after_formal-held-peak               := formal-clock-request-eco
 ci_after_formal-held-peak-selftest      := formal-held-peak
+ci_after_formal-combine-terms           := formal-held-peak-selftest
+ci_after_formal-combine-terms-selftest  := formal-combine-terms
+ci_after_formal-rx-request              := formal-combine-terms-selftest
 
 $(foreach part,$(CI_PARTS),\
   $(eval ci-part-$(part): $(addprefix ci-part-,$(ci_needs_$(part)) $(ci_after_$(part)))))

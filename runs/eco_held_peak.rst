@@ -154,8 +154,11 @@ fell on none of the new peak logic. A second draw of the tile (run M7,
 seven survivors elsewhere (tile 11 again, a lost reset of one counter
 snapshot, two clock-request and gate-enable terms, a combining and a queue
 enable, and a high bit of the cycle counter). These survivors lie in the
-release's logic, which this draw reached for the first time, and have not
-been answered with tests.
+release's logic, which this draw reached for the first time. Tests for the
+surviving mutants, section 7, answers them: a check of the cycle counter in
+the ``regs`` run, a rule of the clock-gate monitor, and proofs for four of
+them. The lost reset stays a survivor that no reset of the specified length
+can show.
 
 Since no mutant draw reaches the peak logic, the tile's configuration plants
 ten wrong versions of it as faults (``eco/held_peak/faults``), each a patch on

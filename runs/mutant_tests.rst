@@ -282,3 +282,205 @@ The proof covers the RTL and not the netlist, only ten contexts, and the gate
 model takes each enable as settled before the edge. The assumption lets a
 request come in the cycle of the answer, which the cluster's register block
 never does, so the proof covers somewhat more than the specification asks.
+
+7 Second draw of the ECO tile
+=============================
+
+Run M7 drew a second set of tile mutants (``--seed 2``) on the patched RTL of
+release 1.1. It left seven survivors, all in the logic of release 1.0, and
+the design's own bench alone caught 24 of 30 and 16 of 20. The survivors are
+listed below with what each changes and how it is now answered.
+
+======== ================================================ ============================================ ======================
+Mutant   Change                                           Effect                                       Answer
+======== ================================================ ============================================ ======================
+0        Reset of ``gen_snapshot[6].value`` lost          ``VS1_ACCESSES`` snapshot takes its counter  Survives (7.4)
+                                                          at the first edge of a core reset
+9        ``~rx_ready`` stuck at 0 in the receive port's   The port stops requesting the core clock     Proof (7.3)
+         clock request                                    while ``rx_ready`` is low
+23       ``match_combinable`` stuck at 1 in               A stale match stage with the key of the      Proof (7.3)
+         ``update_hit``                                   update stage's message steers
+                                                          ``update_slot`` while no message is valid
+92       ``~write_ptr[0]`` stuck at 1 in the enable of    ``mq0``'s write address and data load on     Gate monitor (7.2)
+         ``u_write0_gate``                                every write to ``mq1``, with ``mq0_wen`` low
+99       ``cycles_high[18]`` stuck at 1                   ``CYCLES`` reads 2^22 too high               ``regs`` run (7.1)
+100      ``update_valid`` stuck at 1 in ``plain_write``   ``plain_write`` follows ``update_plain``     Proof (7.3)
+105      ``push_first`` stuck at 1 in the slot-5 write    Slot 5 is written whenever the tail points   Ready queue proof
+         enable of the scheduler                          at it                                        (7.3)
+======== ================================================ ============================================ ======================
+
+7.1 Tests
+---------
+
+The ``regs`` run compared ``CYCLES`` only as the difference of two
+snapshots, in which a stuck high bit cancels. It now also holds the first
+snapshot after start-up to the time since the core reset pin was released.
+``CYCLES`` counts from the tile's own release, at most 10 cycles after the
+pin's (interface, section 3.2), to the ``SNAPSHOT`` write, which falls
+between the request and the answer. Mutant 99 fails the run:
+
+.. code-block:: text
+
+   [446.759 ns] ERROR CYCLES snapshot 4194574 counts 3812867.8 ns since the core reset, expected 200.4 to 290.4
+
+The ``reset_core`` run gained two checks of the interface that no run held.
+A broadcast ``SNAPSHOT`` is now written in the traffic before the
+mid-traffic reset, and after the reset all nine snapshot registers of tile 0
+must read 0 until the next write. After the reset of case L1, a ring message
+is each tile's first transfer, with no link or register access to wake the
+tile, and it must be taken at its first pass. Both pass on the correct RTL.
+Neither shows mutant 0 or mutant 9, for the reasons of sections 7.3 and
+7.4. The snapshot check does fail on a mutant made by hand that drops the
+reset term from the enable of the snapshot gates, on which all twelve runs
+of the bench before this change pass:
+
+.. code-block:: text
+
+   [4376.759 ns] ERROR snapshot register after the core reset (10c0) reads 00001077, expected 00000000
+
+7.2 Gate monitor
+----------------
+
+Mutant 92 changes only ``mq0_waddr`` and ``mq0_wdata`` while ``mq0_wen`` is
+low. The memory ignores those pins then, so no port of the cluster shows it.
+Successive queue entries alternate between the two memories, and the queue
+takes at most one write and one read per cycle (specification, section
+3.6), so no cycle prepares a write, or a read, in both memories. The clock
+gate monitor therefore gained a third rule: from the eleventh edge after the
+core reset pin is released, the write gates of ``mq0`` and ``mq1`` of a tile
+never pass the same edge, nor do their read gates. All 16 pairs, two in
+each tile, were found in each run, and the five runs of the extra bench pass
+on the correct RTL. Mutant 92, made by hand, fails the workload run at its
+first write to ``mq1``:
+
+.. code-block:: text
+
+   [1058000] %Error: gpc_gate_monitor.sv:202: ... gate monitor: gpc_cluster_tb.dut.u_tile0.u_msgpath.u_mq_ctrl.u_write0_gate.u_icg
+             and the gate of the other memory passed the same clock edge
+
+The monitor is in the extra bench, so mutant 92 is caught for coverage and
+mutants but not at a release.
+
+7.3 Proofs
+----------
+
+Mutants 23 and 100 change no output of the combining buffer. A valid plain
+message never has the key of a message that may combine, because the key
+holds the combine operation, so the mutated ``update_hit`` differs only in a
+cycle without a valid message in the match stage. It then steers only
+``update_slot``, which nothing reads until the next valid message reloads
+it. ``plain_write`` differs only if ``update_plain`` can be 1 without
+``update_valid``, and it cannot. ``make formal-combine-terms`` proves this on
+the buffer (``gpc_combine.sv``, which the ECO leaves as release 1.0 has it)
+beside a copy in which ``match_combinable`` is held at 1 in ``update_hit``.
+The copy is made by ``tests/formal/rtl_variant.py``. Every input of the
+buffer is free in every cycle, ``scan_en`` included, the reset is asserted
+in the first cycle, and both copies start alike. The checks are below.
+
+============================== ===========================================================
+Check                          Condition
+============================== ===========================================================
+Five ``same_`` output checks   ``queue_write``, ``queue_write_possible``,
+                               ``clock_request``, ``queue_wdata`` and ``merged`` alike
+``same_entries``,              Entries, age order and update stage alike, and
+``same_stage``, ``same_slot``  ``update_slot`` alike while the update stage is valid
+``plain_valid``,               ``update_plain``, ``update_merge`` and ``update_evict``
+``merge_valid``,               only with ``update_valid``
+``evict_valid``
+``combinable_op``              A valid message in the update stage that is not plain
+                               carries a combine operation
+============================== ===========================================================
+
+SBY with smtbmc and Z3 proves them by k-induction at depth 1 in 247 s. The
+output checks are the claim for mutant 23. ``plain_valid`` on the original
+copy makes ``plain_write`` equal to ``update_plain`` in every state that a
+run reaches, which is the claim for mutant 100. The self-test
+``make formal-combine-terms-selftest`` holds ``update_plain`` at 1 in
+``plain_write`` instead, and passes only on a trace. It found one at step 2
+in 5 s, on ``queue_write``, ``queue_write_possible`` and ``queue_wdata``.
+Depth 2 took 307 s, and ABC's PDR engine did not end within 900 s.
+
+Mutant 9 changes only when the root gate passes an edge. After a core reset
+the vertex-state port requests the clock until ``lk_ready`` is high, and
+``rx_ready`` rises at the same edge. At any other time ``rx_ready`` is low
+only while the port holds messages, which requests the clock as well. The
+new ``reset_core`` check of section 7.1 passes on the mutant for this
+reason. ``make formal-rx-request`` runs the clock request proof (Tile: clock
+request proof, section 1) on the ECO's patched tile with ``~rx_ready`` held
+at 0 in the receive port's request. The gated copy still equals the copy
+whose root gate passes every edge, and with the root gate open the term has
+no effect. The proof compared 583 flop cells of 11,451 bits and 27 outputs
+and passed in 48 s. The clock request proof without the change, which CI
+runs on release 1.0, was also run by hand on the patched tile and passed in
+46 s, so the mutant equals the patched tile in every register and output.
+
+Mutant 105 is tile 11 in another slot. The ready queue proof of section 6
+names no slot. Its checks hold the count below 10, head and tail below 10,
+and the tail at head plus count modulo 10, so in every state that a run
+reaches the slot at the tail, whichever of the ten it is, holds no queued
+context. The argument of section 3 then applies to slot 5 exactly as to slot
+2. The proof covers this claim only, on the RTL with ten contexts. That a
+push rewrites the free slot before the head reaches it rests on the argument
+of section 3 and is not a check of the proof. CI runs the proof on release
+1.0. It was also run by hand on the patched copy of release 1.1
+(``make formal-ready-queue FORMAL_RTL=...`` with the files of
+``build/eco/held_peak/src``), whose register unit the ECO changes, and
+passed in 11 s.
+
+7.4 Still surviving
+-------------------
+
+Mutant 0 shows at no port under the specified reset. The snapshot
+register's gate passes every edge while the core reset is asserted, and in
+reset the register takes its counter, which the same reset cleared at the
+edge before. From the second reset edge on, the register is 0 with or
+without its own reset term, and the minimum ``rst_n`` of 16 cycles holds the
+tile's registers in reset for 9 edges (specification, section 5.2). Only a
+reset of one edge, which no port may apply, would show it. The mutant made
+by hand passed the ``reset_core`` run with the new snapshot checks. This is
+an argument and no proof was written.
+
+Mutants 9, 23, 100 and 105 stay survivors in sign-off's count, since its own
+equivalence search leaves them undecided, and the record cites the proofs
+above. Mutant 92 is caught by the extra bench only, so it stays a survivor
+at a release.
+
+7.5 Results
+-----------
+
+Run M8 repeated the check of run M7 on the new bench with
+``--only mutants --seed 2 -j 4`` (776 s). Its lines for the survivors read:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 776 s
+           note: all: 80.0% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   92,control,caught,gpc_cluster_tb.test=reset_fabric
+   99,control,caught,test=regs
+
+The figures before and after are given below. The mutant figures are those
+of runs M7 and M8. The bench figures are sign-off's ``rtl_simulation_s`` and
+the runs' cycles from ``--only bench -j 4`` on the bench before and after
+this change, on the same machine.
+
+=============================================== ============== ==============
+Figure                                          Before         After
+=============================================== ============== ==============
+Tile mutants caught, all / control              27/30, 16/20   27/30, 18/20
+Tile, by the bench's own runs (release)         24/30, 16/20   24/30, 17/20
+Survivors answered by a proof                   none           9, 23, 100, 105
+Bench, twelve runs on the RTL                   30.6 s         28.8 s
+Bench cycles, twelve runs                       200,135        201,157
+=============================================== ============== ==============
+
+The bench gained 1,022 cycles in ``reset_core``, and the difference in time
+is within the spread of runs side by side. The draw of run M8 is not the
+one that sign-off uses, and its share for all mutants by the bench's own
+runs, 24 of 30, stays below the release bar of 26. Three of the six
+mutants that those runs do not catch (12, 15 and 18 of this draw) change
+only when a clock gate passes an edge and are caught by the extra bench,
+and the other three are mutants 0, 9 and 23 above.
+
+Not run: the mutant check of the cluster, coverage, and the gate-level
+bench. The proofs cover the RTL and not the netlist.

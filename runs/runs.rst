@@ -953,3 +953,55 @@ sources that were committed later in the stated commit.
      - --
      - --
      - :doc:`eco_held_peak`
+   * - F2
+     - cc9913b (work tree)
+     - combining buffer RTL beside a copy with
+       ``match_combinable`` held at 1 in ``update_hit``
+     - formal proof, PASS at depth 1 in 247 s; self-test trace at step 2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`mutant_tests`
+   * - F3
+     - cc9913b (work tree)
+     - ECO tile RTL, ``~rx_ready`` held at 0 in the
+       receive port's clock request
+     - clock request proof, PASS in 48 s; without the change, PASS in 46 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`mutant_tests`
+   * - F4
+     - cc9913b (work tree)
+     - ECO tile RTL, 10 contexts
+     - ready queue proof run by hand, PASS in 11 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`mutant_tests`
+   * - M8
+     - cc9913b (work tree)
+     - ECO tile, sign-off mutants with the second
+       draw (--seed 2) on the new bench
+     - PASS, 27 of 30 and 18 of 20 caught; 5 survivors, 4 of them answered
+       by proofs F2 to F4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - runs/signoff/tile_M8_mutants_seed2.txt

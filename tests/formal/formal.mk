@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# formal.mk : tile proofs: clock requests, ready queue, held peak
+# formal.mk : tile proofs of clock requests, queue, terms and peak
 # ------------------------------------------------------------------------------
 
 FORMAL_DIR   := build/formal
@@ -211,3 +211,79 @@ formal-held-peak-selftest: $(HELD_PEAK_RTL)
 
 formal-clock-request-eco: $(ECO_TILE_RTL)
 	@$(MAKE) --no-print-directory formal-clock-request FORMAL_RTL="$(ECO_TILE_RTL)" FORMAL_DIR=$(FORMAL_DIR)/eco
+
+# ------------------------------------------------------------------------------
+# Redundant terms
+# ------------------------------------------------------------------------------
+# Each proof holds one term of an assignment constant in a copy of its file,
+# made by rtl_variant.py, and shows that no output of the unit changes.
+.PHONY: formal-combine-terms formal-combine-terms-selftest formal-rx-request
+
+FORMAL_COMBINE := $(filter %/gpc_combine.sv,$(FORMAL_RTL))
+
+# $(call combine_model,TASK,SIGNAL,TERM,VALUE): the combining buffer beside a
+# copy in which TERM of SIGNAL's assignment is held at VALUE
+define combine_model
+mkdir -p $(FORMAL_DIR); \
+python3 $(FORMAL_TESTS)/rtl_variant.py $(FORMAL_COMBINE) $(2) $(3) $(4) $(FORMAL_DIR)/combine_$(1)_variant.sv \
+  --module gpc_combine_variant > $(FORMAL_DIR)/combine_$(1)_model.txt \
+  || { cat $(FORMAL_DIR)/combine_$(1)_model.txt; exit 1; }; \
+FORMAL_RTL="$(FORMAL_RTL)" FORMAL_VARIANT=$(FORMAL_DIR)/combine_$(1)_variant.sv \
+  FORMAL_DESIGN=$(FORMAL_DIR)/combine_$(1)_design.json \
+  yosys -q -l $(FORMAL_DIR)/combine_$(1)_design.log -c $(FORMAL_TESTS)/combine_prep.tcl \
+  || { echo "formal: elaboration failed, see $(FORMAL_DIR)/combine_$(1)_design.log"; exit 1; }; \
+python3 $(FORMAL_TESTS)/ready_queue_model.py --top combine_env $(FORMAL_DIR)/combine_$(1)_design.json \
+  $(FORMAL_DIR)/combine_$(1).json >> $(FORMAL_DIR)/combine_$(1)_model.txt \
+  || { cat $(FORMAL_DIR)/combine_$(1)_model.txt; exit 1; }; \
+cat $(FORMAL_DIR)/combine_$(1)_model.txt
+endef
+
+# $(call combine_run,TASK): as formal_run, for the buffer's tasks
+define combine_run
+FORMAL_OUT=$(CURDIR)/$(FORMAL_DIR) timeout 1000 sby -f --prefix $(FORMAL_DIR)/combine \
+  $(FORMAL_TESTS)/combine_terms.sby $(1) > $(FORMAL_DIR)/combine_$(1).log 2>&1; \
+grep -E 'summary: (Elapsed clock|engine_|counterexample|  failed|successful)|DONE' \
+  $(FORMAL_DIR)/combine_$(1).log | sed 's/^SBY *[0-9:]* //'; \
+status=$$(cut -d' ' -f1 $(FORMAL_DIR)/combine_$(1)/status 2>/dev/null)
+endef
+
+# Only a proof passes. The proof holds match_combinable at 1 in update_hit.
+# Its check plain_valid on the original copy also makes plain_write equal to
+# update_plain in every state that a run reaches, so update_valid may be held
+# at 1 there as well. The self-test holds a term at 1 on which the outputs
+# depend, and passes only on a trace.
+formal-combine-terms:
+	@$(call combine_model,prove,update_hit,match_combinable,1)
+	@$(call combine_run,prove); \
+	if [ "$$status" = PASS ]; then \
+	  echo "formal-combine-terms: PASS, match_combinable in update_hit and update_valid in plain_write change no output"; \
+	else \
+	  echo "formal-combine-terms: FAIL, solver status '$$status'"; exit 1; \
+	fi
+
+formal-combine-terms-selftest:
+	@$(call combine_model,needed,plain_write,update_plain,1)
+	@$(call combine_run,needed); \
+	if [ "$$status" = FAIL ] && [ -s $(FORMAL_DIR)/combine_needed/engine_0/trace.vcd ]; then \
+	  echo "selftest formal-combine-terms: update_plain held at 1 in plain_write gives a counterexample"; \
+	else \
+	  echo "selftest formal-combine-terms: no counterexample with update_plain held at 1 (status '$$status')"; \
+	  exit 1; \
+	fi
+
+# The clock request proof on the ECO's patched tile, with the receive port's
+# ~rx_ready request term held at 0 in both copies: the gated copy must still
+# match the open one, whose root gate ignores every request.
+FORMAL_RX_PORT := $(FORMAL_DIR)/rx_request/gpc_rx_port.sv
+
+formal-rx-request: FORMAL_RTL = $(patsubst %/gpc_rx_port.sv,$(FORMAL_RX_PORT),$(ECO_TILE_RTL))
+formal-rx-request: $(ECO_SRC)/.patched
+	@mkdir -p $(dir $(FORMAL_RX_PORT))
+	@python3 $(FORMAL_TESTS)/rtl_variant.py $(ECO_SRC)/rtl/gpc_rx_port.sv clock_request '~rx_ready' 0 $(FORMAL_RX_PORT)
+	@$(call formal_miter,rx_request,)
+	@$(call formal_run,rx_request); \
+	if [ "$$status" = PASS ]; then \
+	  echo "formal-rx-request: PASS, ~rx_ready held at 0 in the receive port's request changes no flop or output"; \
+	else \
+	  echo "formal-rx-request: FAIL, solver status '$$status'"; exit 1; \
+	fi
