@@ -25,8 +25,8 @@ Cones            ``flow/eco/cones.py``           registers whose next state diff
 Edit             ``flow/eco/tile_edit.tcl``      cones copied into the release's routed database, dead
                                                  cells removed, new cells placed with the release's cells
                                                  locked, chains, incremental routing, fill
-Repair           ``flow/eco/tile_repair.tcl``    setup to a 5 ps margin and hold, on the ECO's own cells
-                                                 and nets, with the release's cells locked and untouchable
+Repair           ``flow/eco/tile_repair.tcl``    setup to a 5 ps margin, the ECO's cells sized to 20 ps,
+                                                 and hold, with the release's cells locked and untouchable
 Final and views  ``flow/tile/final.tcl``,        netlist, parasitics, GDS, LEF, Liberty and SDC, as for
                  ``flow/tile/views.tcl``         the base tile
 Abstract         ``eco-abstract``                the ECO tile's LEF compared byte for byte with release
@@ -112,16 +112,47 @@ Flops behind clock gates             98.30% / 98.17%   98.30% / 98.17%
 SLVT share, tile / cluster           1.65% / 2.22%     1.65% / 2.23%
 ==================================== ================= =================
 
-Flat setup fell from +13.8 ps to +6.9 ps. The worst flat path is now the
-ECO's read path inside each tile, from ``u_pipeline.if_pc`` through the
-instruction-store multiplexer and the copied cone to ``cfg_rdata[0]``. The
-repair round holds the ECO's own paths to 5 ps at the tile alone, and the
-release's cells on that path may not change, so the path keeps that margin
-and no more. The tile's worst setup (+5.6 ps on ``cfg_wdata[12]``) and every
-hold figure stay at or above release 1.0's. The new gates sit one gate below
-a leaf of the tile's tree, so the new flops are clocked later than the
-rest: insertion and skew grew at both levels, within their limits.
+Flat setup fell from +13.8 ps in release 1.0 to +6.9 ps in E3. The worst
+flat path was the ECO's own read path inside each tile, from
+``u_pipeline.if_pc[4]`` through the instruction-store multiplexer to
+``cfg_rdata[0]``, and it reads the same at the tile alone, since it starts
+and ends inside the tile. Release 1.0 had 53.9 ps on that endpoint. Up to
+the multiplexer's output (``_33488_``, 957 ps) the path is release logic and
+unchanged. Behind it, release 1.0 had one AO32 gate (63 ps) and the copied
+cone has four (NAND2, AND4, OA332 and an inverter, 118 ps), since the new
+read term for 0x0C9 joins the cone there. The repair round held the ECO's
+paths to its 5 ps setup margin and no more, so the path kept about that.
 
+Run E4 adds a sizing step to the repair round (``flow/eco/tile_repair.tcl``).
+Every path through an ECO cell must have 20 ps at the tile alone, release
+1.0's flat worst with room for the rerouting. Each round takes the worst such
+path and tries every drive strength and threshold of each ECO cell on it,
+keeping the smallest cell that reaches the target and never one that lowers
+the tile's worst slack. The release's cells stay locked and untouched. Four
+cells changed, and the layout moved in 22 of the tile's windows
+(``flow/report/layout_changes.py`` on the final DEFs of E3 and E4: 5 cells,
+82 nets rerouted again). The path is given below before and after, at SS
+with the tile alone.
+
+=============================== ============================== ==============================
+Cell on the path                E3                             E4
+=============================== ============================== ==============================
+``eco_held_peak_cell15``        NAND2x1, LVT, 18.8 ps          NAND2x1, SLVT, 14.4 ps
+``eco_held_peak_cell62``        AND4x1, LVT, 24.1 ps           AND4x1, SLVT, 19.5 ps
+``eco_held_peak_cell63``        OA332x1, LVT, 58.1 ps          OA332x1, SLVT, 46.8 ps
+``eco_held_peak_cell64``        INVx2, LVT, 17.1 ps            unchanged, 16.3 ps
+Arrival at ``cfg_rdata[0]``     1,075.5 ps                     1,054.8 ps
+Slack at ``cfg_rdata[0]``       +6.9 ps                        +27.8 ps
+=============================== ============================== ==============================
+
+The fourth cell sized is ``eco_held_peak_cell16`` (AND3x1, RVT to LVT), on
+another read path that the first three changes had made the ECO's worst.
+Flat setup at SS is now +13.9 ps, on the release's path from
+``u_pipeline.ex_operand_b[0]`` to ``u_pipeline.ma_result[28]`` that set
+release 1.0's +13.8 ps, and no ECO path is among the ten worst flat
+endpoints. The copied cone of bit 0
+is still three gates deeper than the release's, which sizing does not
+change; a cone rebuilt with the late input at its last gate was not tried.
 5 Sign-off
 ==========
 

@@ -941,7 +941,7 @@ sources that were committed later in the stated commit.
      - --
      - :doc:`drc_coverage`
    * - P2
-     - c5b6461
+     - 1a47242
      - patched tile registers (release 1.1), proof of the held-peak rule
      - PASS, k-induction at depth 3 (2-4 s); self-test traces on both wrong
        versions, five cases reached
