@@ -53,6 +53,7 @@ def window_of(path, columns, lines, width, height):
 def main():
     parser = argparse.ArgumentParser(description="Windows covered by sampled DRC runs.")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--list", action="store_true", help="print each covered window")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     options = parser.parse_args()
 
@@ -67,6 +68,9 @@ def main():
         covered |= windows
         print(f"{run}: {len(files)} windows drawn, {len(windows)} found, {len(covered)} of {columns * lines} in all so far")
     print(f"covered {len(covered)} of {columns * lines} windows ({100.0 * len(covered) / (columns * lines):.1f}%)")
+    if options.list:
+        for column, line in sorted(covered):
+            print(f"window {column} {line}")
 
 
 if __name__ == "__main__":
