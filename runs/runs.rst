@@ -1005,3 +1005,43 @@ sources that were committed later in the stated commit.
      - --
      - --
      - runs/signoff/tile_M8_mutants_seed2.txt
+   * - E4
+     - 8407ec8
+     - tile ECO on T10 as E3, the ECO's own cells sized until every path
+       through them has 20 ps
+     - routed, 0 DRC; four cells sized; ``cfg_rdata[0]`` +6.9 to +27.8
+     - +6.4
+     - 0
+     - +8.0
+     - --
+     - 0
+     - 31,386
+     - 6,518
+     - :doc:`eco_held_peak`
+   * - S22
+     - f593be3
+     - tile ECO E4, full sign-off of gpc_tile_held_peak with the ten planted
+       faults
+     - SIGNOFF PASS; 227 added, 127 removed, 0 moved, 662 nets rerouted;
+       faults 10 of 10 caught; mutants 90% and 95% by the design's bench
+     - +6.4
+     - 0
+     - +8.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,518
+     - runs/signoff/tile_S22_eco.txt
+   * - K3
+     - f593be3
+     - ECO tile E4 in the release's cluster, project checks (``make eco-checks``)
+     - 48 checks pass, 12 clock-slew figures; flat setup +13.9 at SS, flat
+       hold +4.5 at FF
+     - +13.9 (flat)
+     - 0
+     - +4.5 (flat)
+     - --
+     - --
+     - --
+     - --
+     - runs/signoff/checks_K3_eco.txt
