@@ -69,3 +69,38 @@ of the 18. The two left hold one cell (window column 3, row 1) and three
 cells (column 9, row 0), and were not checked, nor were nine other windows of
 the tile. The router reported no violation after the edit and after the
 repair.
+
+Release 1.1 ECO tile after sizing
+=================================
+
+Run E4 sized four of the ECO's cells, so its layout is not E3's. The final
+DEFs of E3 and E4 differ in 5 components and 82 nets, which touch 22 of the
+tile's windows (``flow/report/layout_changes.py``, counting each change in
+every window within a micron of it, since a window's cut-out holds the
+shapes beside it). The windows that D3 drew and E4 left unchanged keep D3's
+result. The other windows were drawn again on E4 in run D4: S22's default
+draw and the seeds below, each ``signoff run
+signoff/gpc_tile_held_peak.toml --only drc --seed N -j 3`` beside other
+runs, 16 to 42 minutes long. Seeds 7 and 8 were chosen because their draws
+on E3 held most of the changed windows, and each drew the same windows on
+E4. Seeds 10 to 14 are new draws, made to reach the two windows that hold
+ECO cells and that no earlier draw reached. Every draw passed.
+
+======= ================ ============ ===========================
+Level   Run              New windows  Covered on E4
+======= ================ ============ ===========================
+Tile    S22 (default)    36           36 of 117
+Tile    seeds 7 and 8    39           75
+Tile    seeds 10 to 12   20           95
+Tile    seeds 13 and 14  7            102 of 117
+======= ================ ============ ===========================
+
+Seed 13 drew both windows left open in D3 (column 3, row 1 and column 9,
+row 0). With the windows carried over from D3, 110 of the 117 windows have
+been checked on the ECO's layouts. The ECO tile differs from release 1.0's
+in 41 windows (the same script on the final DEFs of T10 and E4), 23 of them
+with a changed cell, and every one of the 41 was checked, 38 on E4 itself.
+The seven windows never drawn, (0, 8), (3, 5), (11, 8) and (12, 5) to
+(12, 8), lie on the tile's edges, hold no change of the ECO, and were not
+drawn on release 1.0's tile either.
+

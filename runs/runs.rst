@@ -1045,3 +1045,16 @@ sources that were committed later in the stated commit.
      - --
      - --
      - runs/signoff/checks_K3_eco.txt
+   * - D4
+     - f593be3
+     - ECO tile E4, DRC draws with seeds 7, 8 and 10 to 14 beside S22's
+     - all clean; 102 windows on E4, 110 of 117 with D3's unchanged
+       windows; every window that the ECO changed
+     - --
+     - --
+     - --
+     - --
+     - 0 (deck)
+     - --
+     - --
+     - :doc:`drc_coverage`
