@@ -86,31 +86,34 @@ synthesis had given the smallest gate cell. The new gates now take
 4 Figures
 =========
 
-The figures of the ECO layouts are given below against release 1.0. Sign-off
-figures are from runs S19 (tile) and S20 (cluster), the rest from the
-project's checks on the ECO layouts (run K2) and on release 1.0 (runs S13
-and S14, checks of the clean build).
+The figures of the ECO layouts are given below against release 1.0. The
+ECO column is the sized tile of run E4, rebuilt equal as E5 in the clean
+build of release 1.1 (runs/release_1.1.rst). Sign-off figures are from run
+S25 (tile) and S26 (cluster) of that build, the rest from the project's
+checks on the ECO layouts (run K3, and K5 in the clean build), against
+release 1.0's clean builds (runs S13, S14 and S23, S24, and their checks).
+E3's figures, before sizing, are given where they differ.
 
-==================================== ================= =================
+==================================== ================= ==========================
 Figure                               Release 1.0       Release 1.1 ECO
-==================================== ================= =================
+==================================== ================= ==========================
 Tile cells (fill and taps aside)     31,286            31,386
-Cells added / removed / moved        --                227 / 127 / 0 (S19)
-Tile nets rerouted                   --                662 (S19)
+Cells added / removed / moved        --                227 / 127 / 0 (S25)
+Tile nets rerouted                   --                662 (S25)
 Chain lengths                        2,851 to 2,852    2,856 to 2,857
 Tile utilization                     67.84%            68.00%
 Tile hold buffer area                2.16%             2.19%
-Tile setup, SS                       +3.3 ps (S8)      +5.6 ps (S19)
-Tile hold, FF                        +5.0 ps (S8)      +8.0 ps (S19)
-Flat setup, SS                       +13.8 ps          +6.9 ps
+Tile setup, SS                       +3.3 ps (S13)     +6.4 ps (S25; E3 +5.6)
+Tile hold, FF                        +5.0 ps (S13)     +8.0 ps (S25)
+Flat setup, SS                       +13.8 ps          +13.9 ps (K3; E3 +6.9)
 Flat hold, FF                        +4.5 ps           +4.5 ps
 Tile insertion, SS                   252 ps            269 ps
 Tile skew, SS                        25 ps             42 ps
 Cluster insertion, SS                444 ps            461 ps
 Cluster skew, SS / TT / FF           67 / 63 / 61 ps   84 / 76 / 71 ps
 Flops behind clock gates             98.30% / 98.17%   98.30% / 98.17%
-SLVT share, tile / cluster           1.65% / 2.22%     1.65% / 2.23%
-==================================== ================= =================
+SLVT share, tile / cluster           1.65% / 2.22%     1.66% / 2.24% (E3 1.65 / 2.23)
+==================================== ================= ==========================
 
 Flat setup fell from +13.8 ps in release 1.0 to +6.9 ps in E3. The worst
 flat path was the ECO's own read path inside each tile, from
@@ -374,16 +377,13 @@ to the RTL by the equivalence checks of run S19.
   against a ``SNAPSHOT`` write, so it has no reference for cycle w. This
   version is not planted. The proof's self-test version that sees the held
   count a cycle late is this change, and the proof finds it.
-- The held-peak proof and its self-test are not yet parts of CI.
-- The ECO's stages were not timed from a clean clone, and CI with its new
-  parts has not run yet.
-- Release 1.1 was not built from a clean checkout, so ``make signoff`` and
-  ``signoff run --release`` on the ECO configurations have not run.
+- CI runs the held-peak proof and its self-test, but its time with them
+  was not measured: the CI service's run CI5 (27.9 minutes) predates them.
 - The cone search proves each register that it leaves out, but its nets
   shared by simulated value are proved only pairwise; the whole ECO netlist is
   held to the patched RTL by the equivalence check and by sign-off's ``equiv`` and
   ``rtl``.
-- Sign-off's DRC draws windows. Ten draws of the ECO tile (run D3,
-  runs/drc_coverage.rst) covered 108 of its 117 windows and 16 of the 18
-  that hold new cells, all clean; the other two hold four new cells and were
-  not checked.
+- Sign-off's DRC draws windows. The draws on the ECO's layouts (runs D3 and
+  D4, runs/drc_coverage.rst) cover 110 of the tile's 117 windows, all
+  clean, and every window in which the ECO changed the tile. Seven edge
+  windows without a change were never drawn.

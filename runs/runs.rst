@@ -1058,3 +1058,139 @@ sources that were committed later in the stated commit.
      - --
      - --
      - :doc:`drc_coverage`
+   * - T12
+     - d511a1a, clean checkout
+     - tile, rebuilt by ``make signoff``
+     - GDS, equal to T10
+     - +4.5
+     - 0
+     - +6.6
+     - --
+     - 0
+     - 31,286
+     - 6,502
+     - :doc:`release_1.1`
+   * - C26
+     - d511a1a, clean checkout
+     - cluster on T12, rebuilt by ``make signoff``
+     - GDS, equal to C24
+     - +23.8
+     - 0
+     - +6.7
+     - --
+     - 0
+     - 30,908
+     - 5,737
+     - :doc:`release_1.1`
+   * - E5
+     - d511a1a, clean checkout
+     - tile ECO on T12, rebuilt by ``make signoff``
+     - GDS, equal to E4; ECO cluster equal to the work build's
+     - +6.4
+     - 0
+     - +8.0
+     - --
+     - 0
+     - 31,386
+     - 6,518
+     - :doc:`release_1.1`
+   * - S23
+     - d511a1a, clean checkout
+     - tile T12, full sign-off in ``make signoff``
+     - SIGNOFF PASS
+     - +3.3
+     - 0
+     - +5.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,502
+     - runs/signoff/tile_S23_release_1.1.txt
+   * - S24
+     - d511a1a, clean checkout
+     - cluster C26, full sign-off in ``make signoff``
+     - SIGNOFF PASS
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 0 (deck)
+     - --
+     - 5,739
+     - runs/signoff/cluster_S24_release_1.1.txt
+   * - S25
+     - d511a1a, clean checkout
+     - tile ECO E5, full sign-off of gpc_tile_held_peak in ``make signoff``
+     - SIGNOFF PASS; faults 10 of 10 caught; mutants 27 of 30 and 19 of 20
+       by the design's bench, 29 and 20 with the clock-gate bench
+     - +6.4
+     - 0
+     - +8.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,518
+     - runs/signoff/tile_S25_eco_release_1.1.txt
+   * - S26
+     - d511a1a, clean checkout
+     - cluster C26 with ECO tiles E5, full sign-off of gpc_cluster_held_peak
+       in ``make signoff``
+     - SIGNOFF PASS; frozen: 0 cells added, moved or removed, 0 nets
+       rerouted; mutants 29 of 30 and 19 of 20 by the design's bench
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 0 (deck)
+     - --
+     - 5,739
+     - runs/signoff/cluster_S26_eco_release_1.1.txt
+   * - K4
+     - d511a1a, clean checkout
+     - project checks on T12 and C26 in ``make signoff``
+     - 48 checks pass with release 1.0's figures, 12 clock-slew figures
+     - +13.8 (flat)
+     - 0
+     - +4.5 (flat)
+     - --
+     - --
+     - --
+     - --
+     - runs/signoff/checks_K4_release_1.1.txt
+   * - S27
+     - d511a1a, clean checkout
+     - cluster C26 with ECO tiles E5, ``signoff run --release`` of
+       gpc_cluster_held_peak
+     - SIGNOFF PASS with the release bars; record 25 of 25
+     - +29.7
+     - 0
+     - +6.0
+     - --
+     - 0 (deck)
+     - --
+     - 5,739
+     - runs/signoff/cluster_S27_eco_release.txt
+   * - K5
+     - d511a1a, clean checkout
+     - project checks on the ECO tile E5 in C26, in ``make signoff``
+     - 48 checks pass with K3's figures, 12 clock-slew figures
+     - +13.9 (flat)
+     - 0
+     - +4.5 (flat)
+     - --
+     - --
+     - --
+     - --
+     - runs/signoff/checks_K5_eco_release_1.1.txt
+   * - S28
+     - d511a1a, clean checkout
+     - tile ECO E5, ``signoff run --release`` of gpc_tile_held_peak
+     - SIGNOFF PASS with the release bars; faults 10 of 10; record 24 of 24
+     - +6.4
+     - 0
+     - +8.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,518
+     - runs/signoff/tile_S28_eco_release.txt
