@@ -72,7 +72,7 @@ the first, so the chain ends stay where they are.
 .. image:: ../doc/images/tile_eco_final.png
    :width: 600
 
-*The ECO tile of run E3, drawn by* ``make eco-tile-final``
+*The ECO tile of run E4, drawn by* ``make eco-tile-final``
 *(flow/tile/image.tcl) and scaled down. It differs from the release's
 tile (doc/images/tile_final.png) only in 227 cells, most of them in the
 lower left quarter (x 20 to 40 um, y 0 to 40 um), and the 662 nets routed
