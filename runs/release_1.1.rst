@@ -74,6 +74,10 @@ Twelve bench runs (tile)        39.5 s (S23)            38.6 s (S25)
 
 The bench times are sign-off's own, taken while the other parts of
 ``make signoff`` ran beside them at a load of about 15 to 24 on 15 cores.
+Once the release runs had ended, ``signoff run
+signoff/gpc_tile_held_peak.toml --only bench`` ran with no other run on the
+machine, from a one-minute load of 0.3, and the twelve runs of the release
+1.1 bench took 33.8 s.
 
 2 Release bars
 ==============
