@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/tile.mk
 include flow/cluster.mk
 include flow/eco/eco.mk
+include flow/grade.mk
 include flow/checks/checks.mk
 include flow/report/report.mk
 include flow/equiv.mk
