@@ -83,11 +83,12 @@ set_load 10 $sram_outputs
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
-# Every port has a tile flop behind it with only buffers between. Outputs keep
-# a quarter period on the tile's side (208 ps) and leave the top three
-# quarters. Every input is held open at FF by hold buffers, whose delay at SS
-# does not shrink with the period, so each keeps the 227 ps window that it had
-# at 1.1 GHz and the top gets 606 ps to the pin.
+# Every port has a tile flop behind it with only buffers between. Inputs are
+# held open at FF by hold buffers whose delay at SS does not shrink with the
+# period, so the tile keeps 250 ps of each, more than the 227 ps it had at
+# 1.1 GHz, and the top gets 583 ps. Outputs keep 227 ps, which an output's
+# flop and pin buffer need whatever the period, and leave the top 606 ps.
+#
 # The SRAMs are clocked 120 ps before the mean tile flop (410 ps at SS), from a
 # typical-only view (218 ps clock-to-output, 50 ps setup and hold, derated 10%).
 #   outputs, latest:   120 lead + 47 OCV on 940 ps of tree + 55 setup + 40 wire = 262
@@ -98,10 +99,17 @@ set_load 10 $sram_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max [expr {$mode eq "func" ? $period - 227 : 0.75 * $period}] $inputs
-set_input_delay  {*}$outside -min 0                        $inputs
-set_output_delay {*}$outside -max [expr {0.75 * $period}] $outputs
-set_output_delay {*}$outside -min 0                        $outputs
+if {$mode eq "func"} {
+  set top_inputs  [expr {$period - 250}]
+  set top_outputs [expr {$period - 227}]
+} else {
+  set top_inputs  [expr {0.75 * $period}]
+  set top_outputs [expr {0.75 * $period}]
+}
+set_input_delay  {*}$outside -max $top_inputs  $inputs
+set_input_delay  {*}$outside -min 0            $inputs
+set_output_delay {*}$outside -max $top_outputs $outputs
+set_output_delay {*}$outside -min 0            $outputs
 
 set_input_delay  {*}$outside -max 230 $sram_inputs
 set_input_delay  {*}$outside -min 30  $sram_inputs

@@ -11,7 +11,8 @@ found R1 to R4, and the protocol models found M1. A reading of the
 sign-off configuration and its records after the layouts first signed off
 found P1 to P3. The release 1.1 change of section 13, first planned as a
 writable ``QUEUE_PEAK`` that tracked ``QUEUE_LEVEL``, was read by a reviewer
-who had no part in it, who found E1 to E4. Every finding is listed
+who had no part in it, who found E1 to E4. The 1200 MHz grade of section 14
+was read the same way, with findings G1 to G5. Every finding is listed
 below with its fix, or the reason for none, and the test or run that covers
 it. Sections refer to *Nisswa-GPC
 cluster: specification*, and those marked as the interface's to *Nisswa-GPC
@@ -270,3 +271,63 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
        broadcast ``SNAPSHOT`` write, each read against the model). The exact
        cycle of the restart is proved on the register block
        (``formal-held-peak``, run P2).
+   * - G1
+     - Tile port budgets scaled with the period leave the tile 208 ps of
+       the 833 ps period where it had 227 ps. The inputs are held open by
+       hold buffers sized at FF, which keep their delay at SS, so the
+       release's worst tile path (``cfg_wdata[9]`` into ``wdata_q[9]``,
+       +3.3 ps) would miss by about 16 ps, and faster cells only add
+       buffers.
+     - High
+     - Budgets derived again (section 14.2): every input keeps 250 ps, more
+       than its 1.1 GHz window, and the top's 583 ps is checked against its
+       longest wire.
+     - Tile sign-off slack on the inputs (``gpc_tile_1200``), flat timing of
+       the grade's cluster at SS and FF
+   * - G2
+     - A placed path brought to 0 ps misses sign-off. Release 1.0's tile was
+       +60 ps placed with ideal clocks and +3.3 ps at sign-off, so the
+       trigger for an RTL change was set about 57 ps too low. The combining
+       update and the vertex-state port cannot take a stage.
+     - High
+     - The placed tile is held to about +60 ps with ideal clocks, scan,
+       gates, OCV and uncertainty in (section 14.5). The combining update
+       and the vertex-state port are closed by sizing and thresholds alone
+       and take the SLVT budget first.
+     - Placed timing in the grade's run record, before the clock tree, and
+       the worst paths at sign-off
+   * - G3
+     - At 0.833 ns the testbench's reset sweep across a register transfer,
+       in steps of 12 core cycles (9.996 ns against the 10 ns register
+       clock), lands on nearly one register-clock phase in every step, so it
+       passes without testing each cycle of the crossing.
+     - High
+     - Every sweep in core cycles across the register clock is listed, and
+       the grade's testbench patch makes each step follow both periods (12
+       at 0.909 ns, 13 at 0.833 ns) and reports the phases reached (section
+       14.8).
+     - The patched testbench at both periods, and a failing phase report on
+       the unpatched testbench at 0.833 ns (``g1200-bench-phases-selftest``)
+   * - G4
+     - A fix that changes registers can change a port's behaviour in a
+       cycle that the testbench never reads. A 32-bit counter split by a
+       registered carry that lands a cycle late reads 65,536 off in one
+       cycle per wrap, and ``CYCLES`` is read only in windows of about 11
+       cycles.
+     - Medium
+     - Every RTL change of the grade is proved against release 1.1's RTL,
+       every output and ``cfg`` read equal in every cycle after reset, by
+       k-induction on a miter (section 14.5). A change whose proof does not
+       decide is left out.
+     - The proof and its failing self-test, in CI, for each grade RTL change
+   * - G5
+     - CI had no time for the grade. Routing every level of both designs
+       doubles its work (about 16,000 CPU seconds for one design in run
+       CI3, so at least 44 minutes for two on 12 free cores), and the proofs
+       added in release 1.1 were not yet timed in CI.
+     - Medium
+     - CI routes the grade with its layout, early and bench checks, and
+       rebuilds the released levels and compares them byte for byte with
+       the released layouts, whose sign-off is ``make signoff``'s. CI is
+       timed from a clean clone before the grade joins it.
+     - CI time record

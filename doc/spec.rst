@@ -1234,3 +1234,203 @@ base levels and the goals below.
    * - Chain lengths
      - Within one flop of each other
 
+
+14 1200 MHz grade
+=================
+
+Release 1.1 is commit d511a1a. The 1200 MHz grade implements release 1.1's
+function again from synthesis at a core-clock period of 0.833 ns, beside the
+1.1 GHz design, which stays as released. The RTL, reference model and
+testbench are release 1.1's (release 1.0's files with the patches of
+``eco/held_peak``), and the grade's own patches, if any, stand in
+``grade/g1200`` and apply after them. The tops keep their names, ports,
+clocks, modes and port prefixes, and the grade builds in ``build/g1200`` with
+the sign-off configurations ``gpc_tile_1200`` and ``gpc_cluster_1200``.
+
+14.1 Clocks and margins
+-----------------------
+
+The table below gives the grade's clocks beside release 1.1's. Every other
+target of section 12 holds unchanged.
+
+=========================================== ============== ==============
+Item                                        Release 1.1    Grade
+=========================================== ============== ==============
+``clk`` period in ``func``, SS 0.63 V 100 C 909 ps         833 ps
+``clk`` period in ``shift``                 10 ns          10 ns
+``reg_clk`` period                          10 ns          10 ns
+Setup and hold uncertainty                  27 ps, 8 ps    27 ps, 8 ps
+OCV on cell and wire delay                  5%             5%
+Ring ports, west and east (40%)             364 ps         334 ps
+Network link, north (50%)                   455 ps         417 ps
+Register port on ``reg_clk``                5 ns           5 ns
+=========================================== ============== ==============
+
+Jitter does not scale with the period, so the uncertainty is unchanged and
+takes 3.2% of the grade's period against 3.0% before.
+
+14.2 Tile port budgets
+----------------------
+
+The tile's inputs have no minimum delay outside the tile and are held open
+at FF by hold buffers. Their delay is set by hold at FF and does not shrink
+with the period, so scaling release 1.1's split with the period, which would
+leave the tile 208 ps, breaks them: the release's worst tile path
+(``cfg_wdata`` into the write-data register, +3.3 ps with 227 ps) would miss
+by about 16 ps. Of release 1.0's 1,697 hold buffers, 390 stand on tile inputs
+other than SRAM data and scan (``lk_wdata`` 128, ``rx_flit`` 117,
+``cfg_wdata`` 64, ``cfg_addr`` 24, ``lk_vertex`` 18, ``cluster_id`` 15,
+``tile_id`` 10, and the rest on single-bit inputs), so every such input keeps
+more than its 1.1 GHz window. It gets 250 ps, which leaves the hold-padded
+paths about 20 ps more than at 1.1 GHz, and the top keeps 583 ps. The
+outputs keep the release's 227 ps, since the port flop's clock-to-output and
+the pin buffer take about 200 ps whatever the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 16 28
+
+   * - Tile ports
+     - Outside the tile, max and min
+     - Tile's share
+     - Basis
+   * - Inputs other than the SRAM data
+     - 583 ps (70%), 0
+     - 250 ps (30%)
+     - Input buffer about 45 ps, two or three hold buffers of about 40 ps
+       each, setup about 17 ps, uncertainty 27 ps, OCV and skew on the
+       capturing flop's clock
+   * - Outputs other than ``vs``, ``mq``
+     - 606 ps (73%), 0
+     - 227 ps (27%)
+     - As in section 7.3
+   * - ``vs``, ``mq`` outputs
+     - 265 ps, -15 ps
+     - 568 ps
+     - SRAM clock lead, unchanged (section 7.3)
+   * - ``vsN_rdata``, ``mqN_rdata``
+     - 230 ps, 30 ps
+     - 603 ps
+     - SRAM clock lead, unchanged (section 7.3)
+
+The SRAM budgets are absolute, because they follow from the SRAM clock lead
+of section 7.2, which does not depend on the period. The top's side of each
+tile port then has the shares below. At SS a buffered M5 route costs about
+90 ps per 100 um (section 7.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path
+     - Release 1.1
+     - Grade
+     - Wire, delay at SS
+   * - Tile output to a top flop
+     - 682 ps
+     - 606 ps
+     - Up to 250 um, 225 ps
+   * - Top flop to a tile input
+     - 682 ps
+     - 583 ps
+     - Up to 250 um, 225 ps
+   * - Tile output through top logic back to a tile input (``rx_ready`` to
+       ``rx_valid``, ``lk_ready`` to ``lk_valid``)
+     - 482 ps
+     - 356 ps
+     - About 100 um each way, 180 ps
+
+With a top flop's clock-to-output of about 90 ps and its setup of about
+40 ps, the longest wire leaves over 220 ps in hand in the first two rows, and
+the loop leaves about 170 ps for its gates. Flat timing across the hierarchy
+at SS and FF checks every one of these paths on the grade's layouts.
+
+14.3 Clock plan
+---------------
+
+The caps of section 7.1 hold for the grade (380 ps inside the tile, 650 ps
+from the cluster pin to any flop, 120 ps skew), and so does the plan: the
+same trees, the same gates at the root of each unit and of each tile, and
+the same SRAM taps, 120 ps before the mean tile flop. The lead is set by the
+SRAMs' hold and the tile's input hold, not by the period, so it stays. A
+shorter period shortens only the SRAM read path inside the tile, from 679 to
+603 ps.
+
+The clock tree keeps the flops' threshold. Insertion is planned at 300 ps
+inside the tile and 550 ps from the cluster pin, and the tile takes 25 ps of
+the cluster's 80 ps of planned skew, as before.
+
+14.4 Threshold plan
+-------------------
+
+Release 1.0 uses 1.6% SLVT cells (run T10) against the ceiling of 28%, with
+LVT flops alone. SLVT is the grade's main lever on its worst paths. In the
+kit's TT Liberty an SLVT cell leaks about ten times its LVT twin and a
+hundred times its RVT twin, so every SLVT cell costs idle power, and the
+grade reports its cells and leakage by threshold at each run that decides
+something.
+
+============================== ================================================
+Cells                          Thresholds
+============================== ================================================
+Flops and scan flops           LVT only
+Clock gates                    LVT from synthesis, any threshold in repair
+Clock tree buffers             LVT, the flops' threshold
+Logic and repair buffers       RVT, LVT or SLVT, SLVT at most 28% of cells at
+                               each level and across the cluster
+============================== ================================================
+
+The flops stay LVT for three reasons. An SLVT flop's shorter clock-to-output
+takes hold slack from every path it starts, and the hold buffers are held
+under 7% of cell area. Flops are over 40% of the tile's cells, so they would
+carry most of the leakage that the idle limit counts. A single threshold on
+every clock pin keeps the tree's delay tracking from SS to FF, as the skew
+budget assumes. The logic takes SLVT where it gains most. The combining
+update stage and the vertex-state port cannot take a pipeline stage (section
+2.4 and section 2.7), so they take the SLVT budget first. The share is
+planned under 20% in the tile, which leaves room below the ceiling for the
+top.
+
+14.5 Placement targets
+----------------------
+
+The tile lost 57 ps from placement (+60 ps, ideal clocks) to sign-off
+(+3.3 ps) in release 1.0, and the top lost 36 ps (+65.7 ps placed in run C1,
++29.7 ps at sign-off). The grade's placed tile is therefore held to about
++60 ps with ideal clocks, scan flops, gates, OCV and uncertainty in, before
+the clock tree is built, and the top to about +40 ps. An RTL change is made
+only for a path that sizing, thresholds and placement cannot bring to that
+target. It keeps every port's cycle behaviour and the throughput figures,
+passes the locked testbench unchanged, and is proved against release 1.1's
+RTL: every output and every ``cfg`` read equal in every cycle after reset,
+by k-induction on a miter. A change whose proof does not decide is left out.
+
+14.6 Power and drop
+-------------------
+
+Each SRAM counts 3.3 mW for power and drop, 3 mW scaled with the clock, and
+105.6 mW for the 32. The drop limits of section 9.2 are unchanged (0.4% in
+the tile and 2.0% in the cluster at peak). The idle and partial shares of
+section 9.1 are measured again on the grade, since its SLVT cells raise the
+leakage that the idle window counts.
+
+14.7 Floorplan
+--------------
+
+The tiles, spine, SRAMs and stops keep release 1.0's arrangement, pin order
+and edges. The tile's outline is derived again from the grade's routed cells
+at 68% utilization (within 0.5 points), and may not exceed the 1.1 GHz
+tile's ceiling of 10,650 um2. Release 1.0's core of 9,636 um2 held
+6,547 um2 of routed cells and taps, so the grade's routed cells may grow by
+about 6% before the ceiling binds. The cluster's outline follows the tiles
+at 2:1, with channels of at most 10 um, within 143,100 um2.
+
+14.8 Testbench at the grade's period
+------------------------------------
+
+The testbench runs with ``+period_ns=0.833``. Its sweeps that step in core
+cycles across a register transfer alias at this period: 12 core cycles are
+9.996 ns against the 10 ns register clock, so a sweep in steps of 12 stays
+at one register-clock phase. Each such sweep takes a step that follows both
+periods (12 at 0.909 ns, 13 at 0.833 ns) in the grade's testbench patch, and
+reports the register-clock phases that it reached.

@@ -29,3 +29,16 @@ $(GRADE_SRC)/.patched: $(GRADE_ROOT)/src.sum
 	  patch -s -p1 -d $(GRADE_SRC) < $$patch || { echo "$(GRADE): $$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
+
+# ------------------------------------------------------------------------------
+# Tile
+# ------------------------------------------------------------------------------
+GRADE_TILE_DIR  := $(GRADE_ROOT)/tile
+GRADE_TILE_SDC  := constraints/gpc_tile_1200.sdc
+GRADE_TILE_VARS  = TILE_DIR=$(GRADE_TILE_DIR) TILE_SDC=$(GRADE_TILE_SDC) \
+                   TILE_RTL="$(addprefix $(GRADE_SRC)/,$(TILE_RTL))"
+GRADE_TILE_STAGES := synth floorplan place cts route eco final views check
+
+.PHONY: $(GRADE_TILE_STAGES:%=$(GRADE)-tile-%)
+$(GRADE_TILE_STAGES:%=$(GRADE)-tile-%): $(GRADE)-tile-%: $(GRADE_SRC)/.patched
+	@$(MAKE) --no-print-directory tile-$* $(GRADE_TILE_VARS)

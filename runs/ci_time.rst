@@ -66,6 +66,8 @@ CI4   4cf2746, on the    PASS                                 27.7 min   --     
       CI service
 CI5   cc9913b, on the    PASS                                 27.9 min   --           --
       CI service
+CI6   1fcd786, on the    PASS                                 29.2 min   --           --
+      CI service
 ===== ================== ==================================== ========== ============ ===========
 
 CI4 is the CI service's own run of commit 4cf2746 once it had landed, which
@@ -75,6 +77,13 @@ the cluster merge and the ECO bench) and the ready-queue proof, which passed
 in 1,673 s, 12 s more than CI4. The service reports only the outcome and the
 time, so its cores and load are not known here, and no clean clone of
 cc9913b was timed on this machine.
+
+CI6 is the service's run of 1fcd786, release 1.1's last commit before the
+1200 MHz grade, and the first with the five proofs added in release 1.1
+(the clock-request proof on the patched tile, the held-peak proof and its
+self-test, the combining-terms proof and its self-test, and the receive
+request proof). It passed in 1,751 s, 78 s more than CI5. This is the time of
+CI from a clean clone before the grade joins it.
 
 In CI1 the runner's environment had no ``FLOW_HOME``, and synthesis reads
 the kit's path from it, so the layout stopped at its first step. ``.ci/run``
