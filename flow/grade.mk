@@ -35,10 +35,71 @@ $(GRADE_SRC)/.patched: $(GRADE_ROOT)/src.sum
 # ------------------------------------------------------------------------------
 GRADE_TILE_DIR  := $(GRADE_ROOT)/tile
 GRADE_TILE_SDC  := constraints/gpc_tile_1200.sdc
-GRADE_TILE_VARS  = TILE_DIR=$(GRADE_TILE_DIR) TILE_SDC=$(GRADE_TILE_SDC) \
+
+# Routed cells and taps over the scan netlist's area: 1.129 in run GT1
+# (6,558 um2 for 5,808.9 um2), against 1.133 for release 1.0.
+GRADE_TILE_GROWTH := 1.129
+GRADE_TILE_VARS  = TILE_DIR=$(GRADE_TILE_DIR) TILE_SDC=$(GRADE_TILE_SDC) TILE_GROWTH=$(GRADE_TILE_GROWTH) \
                    TILE_RTL="$(addprefix $(GRADE_SRC)/,$(TILE_RTL))"
 GRADE_TILE_STAGES := synth floorplan place cts route eco final views check
 
 .PHONY: $(GRADE_TILE_STAGES:%=$(GRADE)-tile-%)
 $(GRADE_TILE_STAGES:%=$(GRADE)-tile-%): $(GRADE)-tile-%: $(GRADE_SRC)/.patched
 	@$(MAKE) --no-print-directory tile-$* $(GRADE_TILE_VARS)
+
+# ------------------------------------------------------------------------------
+# Cluster
+# ------------------------------------------------------------------------------
+# The top reads the grade tile's views, which the tile's settings locate.
+GRADE_CLUSTER_DIR  := $(GRADE_ROOT)/cluster
+GRADE_CLUSTER_SDC  := constraints/gpc_cluster_1200.sdc
+GRADE_CLUSTER_VARS  = $(GRADE_TILE_VARS) CLUSTER_DIR=$(GRADE_CLUSTER_DIR) CLUSTER_SDC=$(GRADE_CLUSTER_SDC) \
+                      CLUSTER_RTL="$(addprefix $(GRADE_SRC)/,$(CLUSTER_RTL))"
+GRADE_CLUSTER_STAGES := synth floorplan place cts route eco final views check
+
+.PHONY: $(GRADE_CLUSTER_STAGES:%=$(GRADE)-cluster-%)
+$(GRADE_CLUSTER_STAGES:%=$(GRADE)-cluster-%): $(GRADE)-cluster-%: $(GRADE_SRC)/.patched
+	@$(MAKE) --no-print-directory cluster-$* $(GRADE_CLUSTER_VARS)
+
+# ------------------------------------------------------------------------------
+# Design descriptions and planted faults, for sign-off
+# ------------------------------------------------------------------------------
+# The bench runs at the grade's period. Release 1.1's held-peak faults are
+# planted in the grade's copy of the sources, so their paths are moved there.
+GRADE_PERIOD_NS := 0.833
+GRADE_DESIGNS   := $(GRADE_ROOT)/designs/$(TILE_TOP).json $(GRADE_ROOT)/designs/gpc_cluster.json
+GRADE_FAULTS    := $(patsubst eco/held_peak/faults/%,$(GRADE_ROOT)/faults/%,$(wildcard eco/held_peak/faults/*.patch))
+
+.PHONY: $(GRADE)-designs
+$(GRADE)-designs: $(GRADE_DESIGNS) $(GRADE_FAULTS) $(GRADE_SRC)/.patched
+
+$(GRADE_ROOT)/designs/%.json: designs/%.json flow/eco/design.py flow/grade.mk
+	@mkdir -p $(@D)
+	@python3 flow/eco/design.py --base $< --src $(GRADE_SRC) --period-ns $(GRADE_PERIOD_NS) \
+	  --sdc constraints/$*_1200.sdc --out $@
+
+$(GRADE_ROOT)/faults/%.patch: eco/held_peak/faults/%.patch flow/grade.mk
+	@mkdir -p $(@D)
+	@sed 's|build/eco/held_peak/src/|$(GRADE_SRC)/|g' $< > $@
+
+# ------------------------------------------------------------------------------
+# Released layouts
+# ------------------------------------------------------------------------------
+# The grade leaves the base flow's results as released: with the base settings
+# the flow gives release 1.0's tile and cluster and release 1.1's ECO tile
+# byte for byte. The sums were written by 'make released-sums' from a clean
+# build of release 1.1 (commit d511a1a).
+RELEASED_SUMS   := flow/released_layouts.sha256
+RELEASED_LAYOUT := $(addprefix $(TILE_DIR)/final,.def .v .spef) \
+                   $(addprefix $(CLUSTER_DIR)/final,.def .v .spef) \
+                   $(addprefix $(ECO_TILE)/final,.def .v .spef)
+
+.PHONY: released-layouts released-sums
+released-layouts: $(TILE_DIR)/final.odb $(CLUSTER_DIR)/final.odb $(ECO_TILE)/final.odb
+	@grep -v '^#' $(RELEASED_SUMS) | sha256sum --check --strict \
+	  && echo "released layouts: $(words $(RELEASED_LAYOUT)) files equal to the released ones"
+
+released-sums:
+	@{ echo "# Layouts of release 1.0 (T10, C24) and release 1.1's ECO tile (E4): DEF, netlist"; \
+	   echo "# and parasitics. Written by 'make released-sums' from a clean build of release 1.1."; \
+	   sha256sum $(RELEASED_LAYOUT); } > $(RELEASED_SUMS)

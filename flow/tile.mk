@@ -17,6 +17,7 @@ TILE_TOP     := gpc_tile
 TILE_DIR     := build/tile
 TILE_SDC     := constraints/gpc_tile.sdc
 TILE_VT      := LVT RVT SLVT
+TILE_GROWTH  ?=
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -54,7 +55,7 @@ TILE_DONT_USE := *x1p*_ASAP7_* *xp*_ASAP7_* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx*
 
 TILE_NETLIST := $(TILE_DIR)/synth/$(TILE_TOP).v
 TILE_ENV      = TILE_TOP=$(TILE_TOP) TILE_DIR=$(TILE_DIR) TILE_SDC=$(TILE_SDC) \
-                TILE_NETLIST=$(TILE_NETLIST) TILE_VT="$(TILE_VT)" \
+                TILE_NETLIST=$(TILE_NETLIST) TILE_VT="$(TILE_VT)" $(if $(TILE_GROWTH),TILE_GROWTH=$(TILE_GROWTH)) \
                 TILE_LEFS="$(TILE_LEFS)" TILE_LIBS="$(TILE_LIBS)" \
                 TILE_SRAM_LEFS="$(TILE_SRAM_LEFS)" TILE_DONT_USE="$(TILE_DONT_USE)" \
                 PLATFORM_DIR=$(PLATFORM_DIR)

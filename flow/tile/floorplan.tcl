@@ -43,9 +43,13 @@ foreach inst [$block getInsts] {
 # routed tile of run T8 the cells and taps came to 1.133 times the scan
 # netlist (6,547.5 against 5,777.2 um2): taps, port buffers and repair at
 # placement, the clock tree and hold buffers. Stitched by place alone, the
-# chains took three times the hold buffers and the factor was 1.19.
+# chains took three times the hold buffers and the factor was 1.19. A variant
+# of the flow with other repairs gives its own factor in TILE_GROWTH.
 set final_utilization 0.68
 set growth            1.133
+if {[info exists ::env(TILE_GROWTH)]} {
+  set growth $::env(TILE_GROWTH)
+}
 set core_area [expr {($cell_area + $scan_area) * $growth / $final_utilization}]
 
 # With a 2:1 die, four tiles a row and 10 um channels, the spine is
