@@ -36,9 +36,11 @@ $(GRADE_SRC)/.patched: $(GRADE_ROOT)/src.sum
 GRADE_TILE_DIR  := $(GRADE_ROOT)/tile
 GRADE_TILE_SDC  := constraints/gpc_tile_1200.sdc
 
-# Routed cells and taps over the scan netlist's area: 1.129 in run GT1
-# (6,558 um2 for 5,808.9 um2), against 1.133 for release 1.0.
-GRADE_TILE_GROWTH := 1.129
+# Routed cells and taps over the scan netlist's area were 1.137 in run GT3
+# (6,604.9 um2 for 5,808.9 um2 on release 1.0's core, 68.5%), and 1.129 on
+# the next pair of rows up (67.3%). The factor is the largest that keeps
+# release 1.0's 147 pairs of rows, and the width makes up the rest.
+GRADE_TILE_GROWTH := 1.134
 GRADE_TILE_VARS  = TILE_DIR=$(GRADE_TILE_DIR) TILE_SDC=$(GRADE_TILE_SDC) TILE_GROWTH=$(GRADE_TILE_GROWTH) \
                    TILE_RTL="$(addprefix $(GRADE_SRC)/,$(TILE_RTL))"
 GRADE_TILE_STAGES := synth floorplan place cts route eco final views check
@@ -103,3 +105,17 @@ released-sums:
 	@{ echo "# Layouts of release 1.0 (T10, C24) and release 1.1's ECO tile (E4): DEF, netlist"; \
 	   echo "# and parasitics. Written by 'make released-sums' from a clean build of release 1.1."; \
 	   sha256sum $(RELEASED_LAYOUT); } > $(RELEASED_SUMS)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the grade's netlists with its RTL
+# ------------------------------------------------------------------------------
+GRADE_EQUIV_VARS = EQUIV_DIR=$(GRADE_ROOT)/equiv \
+                   TILE_EQUIV_RTL="$(addprefix $(GRADE_SRC)/,$(TILE_EQUIV_RTL))" \
+                   CLUSTER_EQUIV_RTL="$(addprefix $(GRADE_SRC)/,$(CLUSTER_EQUIV_RTL))"
+
+.PHONY: $(GRADE)-tile-equiv $(GRADE)-cluster-equiv
+$(GRADE)-tile-equiv: $(GRADE_SRC)/.patched
+	@$(MAKE) --no-print-directory tile-equiv $(GRADE_TILE_VARS) $(GRADE_EQUIV_VARS)
+
+$(GRADE)-cluster-equiv: $(GRADE_SRC)/.patched
+	@$(MAKE) --no-print-directory cluster-equiv $(GRADE_CLUSTER_VARS) $(GRADE_EQUIV_VARS)
