@@ -100,7 +100,11 @@ CI_SELFTEST := checks-selftest formal-clock-request formal-clock-request-selftes
                formal-held-peak formal-held-peak-selftest formal-combine-terms \
                formal-combine-terms-selftest formal-rx-request
 CI_ECO      := eco-tile-final eco-tile-equiv eco-ci-cluster signoff-bench-eco
-CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST) $(CI_ECO)
+CI_GRADE    := g1200-designs g1200-tile-place g1200-tile-final g1200-tile-views g1200-cluster-place \
+               g1200-cluster-final signoff-layout-tile-1200 signoff-layout-cluster-1200 \
+               signoff-early-tile-1200 signoff-early-cluster-1200 signoff-bench-1200 g1200-tile-equiv \
+               g1200-cluster-equiv released-layouts
+CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST) $(CI_ECO) $(CI_GRADE)
 
 # parts that build each part's inputs
 ci_needs_tile-final             := tile-place
@@ -120,6 +124,23 @@ ci_needs_signoff-early-cluster  := cluster-final
 ci_needs_eco-tile-final          := tile-final
 ci_needs_eco-tile-equiv          := eco-tile-final
 ci_needs_eco-ci-cluster          := eco-tile-final cluster-final
+
+# The grade's parts share its patched sources and design descriptions, which
+# its first part writes. Its early cluster check waits for the cluster's last
+# stage, as the base one does, so that two makes never run one stage.
+ci_needs_g1200-tile-place            := g1200-designs
+ci_needs_g1200-tile-final            := g1200-tile-place
+ci_needs_g1200-tile-views            := g1200-tile-final
+ci_needs_g1200-cluster-place         := g1200-tile-views
+ci_needs_g1200-cluster-final         := g1200-cluster-place
+ci_needs_signoff-layout-tile-1200    := g1200-tile-final
+ci_needs_signoff-layout-cluster-1200 := g1200-cluster-final
+ci_needs_signoff-early-tile-1200     := g1200-tile-place
+ci_needs_signoff-early-cluster-1200  := g1200-cluster-final
+ci_needs_signoff-bench-1200          := g1200-designs
+ci_needs_g1200-tile-equiv            := g1200-tile-final
+ci_needs_g1200-cluster-equiv         := g1200-cluster-final
+ci_needs_released-layouts            := tile-final cluster-final eco-tile-final
 
 # Parts use up to 4 threads each. The layout sign-off of a level is the
 # longest part after its flow, so it starts at once. The short checks of each
@@ -143,6 +164,9 @@ ci_after_formal-held-peak-selftest      := formal-held-peak
 ci_after_formal-combine-terms           := formal-held-peak-selftest
 ci_after_formal-combine-terms-selftest  := formal-combine-terms
 ci_after_formal-rx-request              := formal-combine-terms-selftest
+ci_after_signoff-bench-1200             := signoff-bench-cluster
+ci_after_g1200-tile-equiv               := signoff-early-tile-1200
+ci_after_g1200-cluster-equiv            := signoff-early-cluster-1200
 
 $(foreach part,$(CI_PARTS),\
   $(eval ci-part-$(part): $(addprefix ci-part-,$(ci_needs_$(part)) $(ci_after_$(part)))))
@@ -191,17 +215,27 @@ test: ci
 # Full sign-off of both levels, outside CI
 # ------------------------------------------------------------------------------
 # Every part runs, so one miss does not hide the others; the drop map is drawn
-# from the cluster's drop analysis at 1.25 times its peak load. The project
-# checks of both releases run beside the sign-off runs at a lower priority,
-# and their logs are shown once the sign-off runs end.
+# from the cluster's drop analysis at 1.25 times its peak load. The grade's
+# layouts are built beside the released ones, and the project checks of the
+# three sets of layouts run beside the sign-off runs at a lower priority. The
+# sign-off runs go one at a time, and the logs of the other parts are shown
+# once they end.
 SIGNOFF_CHECKS_LOG := $(SIGNOFF_OUT)/project_checks
+GRADE_LAYOUTS      := $(GRADE)-tile-final $(GRADE)-tile-views $(GRADE)-cluster-final $(GRADE)-cluster-views \
+                      $(GRADE)-designs $(GRADE)-sram-views
 
-signoff: tile-final tile-views cluster-final cluster-views eco eco-views
+signoff:
 	@status=0; rm -rf $(SIGNOFF_CHECKS_LOG); mkdir -p $(SIGNOFF_CHECKS_LOG); \
+	( $(MAKE) --no-print-directory $(GRADE_LAYOUTS) > $(SIGNOFF_CHECKS_LOG)/grade_layouts.log 2>&1; \
+	  echo $$? > $(SIGNOFF_CHECKS_LOG)/grade_layouts.status ) & grade=$$!; \
+	$(MAKE) --no-print-directory tile-final tile-views cluster-final cluster-views eco eco-views || status=1; \
 	( nice -n 10 $(MAKE) --no-print-directory checks > $(SIGNOFF_CHECKS_LOG)/release_1.0.log 2>&1; \
 	  echo $$? > $(SIGNOFF_CHECKS_LOG)/release_1.0.status; \
 	  nice -n 10 $(MAKE) --no-print-directory eco-checks > $(SIGNOFF_CHECKS_LOG)/release_1.1.log 2>&1; \
-	  echo $$? > $(SIGNOFF_CHECKS_LOG)/release_1.1.status ) & checks=$$!; \
+	  echo $$? > $(SIGNOFF_CHECKS_LOG)/release_1.1.status; \
+	  while [ ! -f $(SIGNOFF_CHECKS_LOG)/grade_layouts.status ]; do sleep 30; done; \
+	  nice -n 10 $(MAKE) --no-print-directory $(GRADE)-checks > $(SIGNOFF_CHECKS_LOG)/release_1.2.log 2>&1; \
+	  echo $$? > $(SIGNOFF_CHECKS_LOG)/release_1.2.status ) & checks=$$!; \
 	$(SIGNOFF) run signoff/gpc_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/gpc_cluster.toml || status=1; \
 	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster/ir > $(SIGNOFF_OUT)/gpc_cluster_drop_map.txt \
@@ -210,8 +244,15 @@ signoff: tile-final tile-views cluster-final cluster-views eco eco-views
 	$(SIGNOFF) run signoff/gpc_cluster_held_peak.toml || status=1; \
 	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster_held_peak/ir > $(SIGNOFF_OUT)/gpc_cluster_held_peak_drop_map.txt \
 	  && cat $(SIGNOFF_OUT)/gpc_cluster_held_peak_drop_map.txt || status=1; \
+	wait $$grade; \
+	echo "layouts of the 1200 MHz grade:"; cat $(SIGNOFF_CHECKS_LOG)/grade_layouts.log; \
+	test "$$(cat $(SIGNOFF_CHECKS_LOG)/grade_layouts.status 2>/dev/null)" = 0 || status=1; \
+	$(SIGNOFF) run signoff/gpc_tile_1200.toml || status=1; \
+	$(SIGNOFF) run signoff/gpc_cluster_1200.toml || status=1; \
+	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster_1200/ir > $(SIGNOFF_OUT)/gpc_cluster_1200_drop_map.txt \
+	  && cat $(SIGNOFF_OUT)/gpc_cluster_1200_drop_map.txt || status=1; \
 	wait $$checks; \
-	for release in 1.0 1.1; do \
+	for release in 1.0 1.1 1.2; do \
 	  echo "project checks of release $$release:"; \
 	  cat $(SIGNOFF_CHECKS_LOG)/release_$$release.log; \
 	  test "$$(cat $(SIGNOFF_CHECKS_LOG)/release_$$release.status 2>/dev/null)" = 0 || status=1; \

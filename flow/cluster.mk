@@ -16,6 +16,7 @@ CLUSTER_TOP     := gpc_cluster
 CLUSTER_DIR     := build/cluster
 CLUSTER_SDC     := constraints/gpc_cluster.sdc
 CLUSTER_VT      := LVT RVT SLVT
+CLUSTER_BUMPS_COPY ?=
 
 # ------------------------------------------------------------------------------
 # Tile views
@@ -85,7 +86,7 @@ TILE_VIEW_CLOCK   ?= $(TILE_VIEWS)/gpc_tile_clock.txt
 CLUSTER_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
 
 CLUSTER_NETLIST := $(CLUSTER_DIR)/synth/$(CLUSTER_TOP).v
-CLUSTER_ENV      = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_SDC=$(CLUSTER_SDC) \
+CLUSTER_ENV      = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_SDC=$(CLUSTER_SDC) $(if $(CLUSTER_BUMPS_COPY),CLUSTER_BUMPS_COPY=$(CLUSTER_BUMPS_COPY)) \
                    CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_VT="$(CLUSTER_VT)" \
                    CLUSTER_LEFS="$(CLUSTER_LEFS)" CLUSTER_MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" \
                    CLUSTER_LIBS="$(CLUSTER_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)

@@ -56,6 +56,7 @@ $(GRADE_TILE_STAGES:%=$(GRADE)-tile-%): $(GRADE)-tile-%: $(GRADE_SRC)/.patched
 GRADE_CLUSTER_DIR  := $(GRADE_ROOT)/cluster
 GRADE_CLUSTER_SDC  := constraints/gpc_cluster_1200.sdc
 GRADE_CLUSTER_VARS  = $(GRADE_TILE_VARS) CLUSTER_DIR=$(GRADE_CLUSTER_DIR) CLUSTER_SDC=$(GRADE_CLUSTER_SDC) \
+                      CLUSTER_BUMPS_COPY=signoff/gpc_cluster_1200.bumps.toml \
                       CLUSTER_RTL="$(addprefix $(GRADE_SRC)/,$(CLUSTER_RTL))"
 GRADE_CLUSTER_STAGES := synth floorplan place cts route eco final views check
 
@@ -119,3 +120,37 @@ $(GRADE)-tile-equiv: $(GRADE_SRC)/.patched
 
 $(GRADE)-cluster-equiv: $(GRADE_SRC)/.patched
 	@$(MAKE) --no-print-directory cluster-equiv $(GRADE_CLUSTER_VARS) $(GRADE_EQUIV_VARS)
+
+# ------------------------------------------------------------------------------
+# Sign-off groups of the grade
+# ------------------------------------------------------------------------------
+# CI runs the grade's layout, early and bench groups; coverage and mutants of
+# its bench run in the full sign-off.
+GRADE_BENCH_CHECKS ?= lock,design,bench
+GRADE_SRAM_VIEWS   := $(addprefix $(GRADE_CLUSTER_DIR)/sram_views/,fakeram_256x64.lib fakeregfile_128x64.lib)
+
+.PHONY: signoff-layout-tile-1200 signoff-layout-cluster-1200 signoff-early-tile-1200 \
+        signoff-early-cluster-1200 signoff-bench-1200 $(GRADE)-sram-views
+
+$(GRADE)-sram-views: $(GRADE_SRC)/.patched
+	@$(MAKE) --no-print-directory $(GRADE_SRAM_VIEWS) $(GRADE_CLUSTER_VARS)
+
+signoff-layout-tile-1200: $(GRADE)-tile-final $(GRADE)-designs
+	$(SIGNOFF) run signoff/gpc_tile_1200.toml --only $(CI_LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/ci_tile_1200_layout
+
+signoff-layout-cluster-1200: $(GRADE)-cluster-final $(GRADE)-sram-views $(GRADE)-designs
+	$(SIGNOFF) run signoff/gpc_cluster_1200.toml --only $(CI_LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/ci_cluster_1200_layout
+
+signoff-early-tile-1200: $(GRADE)-tile-place $(GRADE)-designs
+	$(SIGNOFF) run signoff/gpc_tile_1200.toml --early $(GRADE_TILE_DIR)/4_place.def \
+	  --out $(SIGNOFF_OUT)/ci_tile_1200_early
+
+signoff-early-cluster-1200: $(GRADE)-cluster-place $(GRADE)-sram-views $(GRADE)-designs
+	$(SIGNOFF) run signoff/gpc_cluster_1200.toml --early $(GRADE_CLUSTER_DIR)/4_place.def \
+	  --out $(SIGNOFF_OUT)/ci_cluster_1200_early
+
+signoff-bench-1200: $(GRADE)-designs
+	$(SIGNOFF) run signoff/gpc_tile_1200.toml --only $(GRADE_BENCH_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/ci_bench_1200

@@ -187,5 +187,5 @@ macro_mw.fakeregfile_128x64 = 3.3
 # Committed copies of built files
 # ------------------------------------------------------------------------------
 [[rebuilt]]
-committed = "signoff/gpc_cluster.bumps.toml"
+committed = "signoff/gpc_cluster_1200.bumps.toml"
 built     = "build/g1200/cluster/bumps.toml"

@@ -76,10 +76,15 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# even rows, so both edges carry the same rail
+# Even rows, so both edges carry the same rail. The height goes to the nearest
+# pair of rows, since a pair is about 1.1 points of utilization.
 set core_height [expr {(-$sram_height + sqrt($sram_height ** 2 + 4 * $core_area)) / 2}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
 set core_width  [expr {ceil(($core_height + $sram_height) / $site_width) * $site_width}]
+
+# The width makes up what the row pairs leave, site by site. It is never less
+# than the height and the tallest SRAM, which the spine needs.
+set core_width  [expr {max($core_width, ceil($core_area / $core_height / $site_width) * $site_width)}]
 
 # four rows of rails and twenty sites outside the core
 set margin [expr {4 * $row_height}]
