@@ -13,6 +13,7 @@ include flow/tile.mk
 include flow/cluster.mk
 include flow/eco/eco.mk
 include flow/grade.mk
+include tests/bench/bench_grade.mk
 include flow/checks/checks.mk
 include flow/report/report.mk
 include flow/equiv.mk
