@@ -154,3 +154,24 @@ signoff-early-cluster-1200: $(GRADE)-cluster-place $(GRADE)-sram-views $(GRADE)-
 signoff-bench-1200: $(GRADE)-designs
 	$(SIGNOFF) run signoff/gpc_tile_1200.toml --only $(GRADE_BENCH_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/ci_bench_1200
+
+# ------------------------------------------------------------------------------
+# Threshold mix of both designs
+# ------------------------------------------------------------------------------
+# Cells and leakage at TT by threshold, of release 1.1's layouts and the
+# grade's, each level alone and the cluster with its eight tiles.
+MIX_LIBS := $(subst _SS_,_TT_,$(TILE_LIBS))
+MIX_OUT  := $(GRADE_ROOT)/reports/threshold_mix.txt
+
+.PHONY: threshold-mix
+threshold-mix:
+	@mkdir -p $(dir $(MIX_OUT))
+	@{ python3 flow/report/threshold_mix.py --lib $(MIX_LIBS) --title "release 1.1 tile" \
+	     --netlist $(ECO_TILE)/final.v && \
+	   python3 flow/report/threshold_mix.py --lib $(MIX_LIBS) --title "release 1.1 cluster" \
+	     --netlist $(CLUSTER_DIR)/final.v --netlist $(ECO_TILE)/final.v:8 && \
+	   python3 flow/report/threshold_mix.py --lib $(MIX_LIBS) --title "grade tile" \
+	     --netlist $(GRADE_TILE_DIR)/final.v && \
+	   python3 flow/report/threshold_mix.py --lib $(MIX_LIBS) --title "grade cluster" \
+	     --netlist $(GRADE_CLUSTER_DIR)/final.v --netlist $(GRADE_TILE_DIR)/final.v:8; } > $(MIX_OUT) \
+	  && cat $(MIX_OUT)

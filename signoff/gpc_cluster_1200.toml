@@ -177,7 +177,7 @@ plusargs = [
 # scaled with the clock.
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 macro_mw.fakeram_256x64     = 3.3

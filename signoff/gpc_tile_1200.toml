@@ -136,7 +136,7 @@ plusargs = [
 # alone.
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 
