@@ -1,0 +1,228 @@
+==================================
+ 1200 MHz grade: layout and closure
+==================================
+
+The 1200 MHz grade implements release 1.1's function again from synthesis at
+a core-clock period of 0.833 ns (specification, section 14). This record
+covers its synthesis, the runs of the tile and the cluster that decided
+something, and their sign-off. Runs are named GT (tile), GC (cluster) and GS
+(sign-off), and their rows stand in the run table.
+
+1 Flow variant
+==============
+
+The grade is the base flow run by a make of its own for each level, whose
+command line gives the grade's build folder (``build/g1200``), sources
+(release 1.1's patched copy, then ``grade/g1200``), constraints
+(``constraints/gpc_tile_1200.sdc`` and ``constraints/gpc_cluster_1200.sdc``),
+the tile's growth factor and the name of the cluster's committed bump table
+(``flow/grade.mk``). No stage script of the base flow has a grade branch. The
+base scripts changed in three places, each with the base result unchanged:
+
+- The tile's outline takes its growth factor from a setting, rounds the core
+  height to the nearest pair of rows instead of up, and lets the width make up
+  what the row pairs leave. Release 1.0's figures give the same 147 row pairs
+  and the same width as before.
+- The cluster's bump table names its committed copy by a setting.
+- The design description of a patched copy can carry a period for every bench
+  run and the flow's constraints.
+
+After these changes the base tile, the base cluster and the ECO tile were
+rebuilt in the work tree, and their DEF, netlist and parasitics equal the
+released ones byte for byte (``make released-layouts``, whose sums were
+written from the clean build of release 1.1). CI rebuilds them from a clean
+clone and compares them again.
+
+2 Synthesis
+===========
+
+Release 1.1's RTL synthesized at 0.833 ns with the release's script gives the
+cells below. Synthesis estimated the clock met with 1.5 ps to spare. Its
+worst unbuffered paths are high-fanout nets (the register file's write data,
+100 loads), whose buffers are left to layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Netlist
+     - Cells
+     - Area (um2)
+     - SLVT cells
+   * - Release 1.1 tile (0.909 ns)
+     - 25,521
+     - 4,965.7
+     - 588 (2.3%)
+   * - Grade tile (0.833 ns)
+     - 25,783
+     - 4,979.7
+     - 828 (3.2%)
+
+The grade's netlist is 1.0% larger in cells and 0.3% in area. Flops, scan
+and clock gating are unchanged (11,425 flops, 98.3% behind gates).
+
+3 Tile
+======
+
+3.1 Runs
+--------
+
+The table gives each stage's figures at SS (setup) and FF (hold) as the flow
+reports them, with ideal clocks at placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 12 12 12 12 14
+
+   * - Run
+     - Change
+     - Placed
+     - Tree
+     - Routed, hold
+     - SLVT
+     - Utilization
+   * - GP1
+     - Trial placement, 606 ps budgets on every port
+     - +48.2
+     - --
+     - --
+     - 4.9% placed
+     - --
+   * - GT1
+     - Inputs 250 ps, outputs 227 ps in the tile (section 14.2)
+     - +64.5
+     - +21.2
+     - +13.3, +7.1
+     - 1.7%
+     - 67.3%
+   * - GT2
+     - Growth factor 1.129
+     - same
+     - same
+     - same
+     - same
+     - same
+   * - GT3
+     - Core height to the nearest row pair
+     - +52.3
+     - +22.2
+     - +12.3, +7.2
+     - 1.5%
+     - 68.5%
+   * - GT4
+     - Width makes up the row pairs, factor 1.134
+     - +45.0
+     - +18.0
+     - +10.4, +7.3
+     - 2.3%
+     - 68.0%
+
+GT1 timed well but stood at 67.3% of its core, below the specification's
+band of 67.5 to 68.5%. Its growth factor, 1.129, left the outline as it was
+(GT2, the same layout), because the core height moved in pairs of rows
+(0.54 um, about 1.1 points of utilization) and was rounded up. Rounded to the
+nearest pair (GT3), the grade took release 1.0's core of 9,636.1 um2, and the
+denser placement needed more repair, 6,604.9 um2 of cells and taps, or
+68.54% (the utilization check failed by 0.04 points). The core height cannot
+step between the two, since the tile's width less its height is the tallest
+SRAM, which the spine needs. GT4 keeps 147 row pairs and widens the core by
+0.648 um, site by site, to the area that the growth factor gives. The factor
+of 1.134 is the largest that keeps 147 pairs. GT4 stands at 68.03%
+(6,590.2 um2 of 9,687.5 um2), with an outline of 124.200 x 81.540 um
+(10,127 um2, under the ceiling of 10,650 um2).
+
+3.2 Placed timing
+-----------------
+
+The placed target is about +60 ps with ideal clocks, scan flops, gates, OCV
+and uncertainty in (specification, section 14.5). The worst placed paths of
+GT4 by class are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Class
+     - Worst path
+     - Slack
+   * - Tile outputs
+     - ``u_tile_regs.cfg_rdata[21]`` to ``cfg_rdata[21]``
+     - +45.0 ps
+   * - Scan outputs in ``func``
+     - ``u_rx_port.msg[30]`` to ``scan_out[2]``
+     - +49.8 ps
+   * - Pipeline
+     - ``ex_operand_a[0]`` to ``ma_redirect``
+     - +55.5 ps
+   * - Pipeline operands
+     - ``id_ctx[3]`` to ``ex_operand_a[16]``
+     - +55.7 ps
+   * - Vertex-state port
+     - ``link_read[1]`` to ``lk_ready``
+     - +59.1 ps
+   * - Counters
+     - ``increment[8][0]`` to ``gen_counter[8].count[30]``
+     - +65.6 ps
+
+Every class but the counters stands under the target, and the worst, the
+output ports, by 15 ps. The routed tile nonetheless met setup with 10.4 ps at
+the flow and 17.4 ps at sign-off (section 5), with its worst paths on the
+hold-padded inputs, which placement does not see, since hold buffers come
+with the clock tree. The loss from placement to sign-off was 28 ps on the
+worst path, against 57 ps in release 1.0, where the gates' enables and the
+input ports set the worst paths after the tree. No path needed an RTL change,
+and none was made. The combining update stage (``update_slot`` to the
+entries' ``msg_q``) was the worst path after the tree in GT1 (+21.2 ps) and
+is not among the worst five at sign-off.
+
+3.3 Threshold mix
+-----------------
+
+Cells and leakage at TT by threshold (``make threshold-mix``, kit TT
+Liberty, each cell's leakage averaged over its states as the library gives
+it). Release 1.1's tile is the ECO tile of run E4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Netlist
+     - RVT cells
+     - LVT cells
+     - SLVT cells
+     - RVT uW
+     - LVT uW
+     - SLVT uW
+   * - Release 1.1 tile (E4)
+     - 16,911
+     - 13,959
+     - 522 (1.7%)
+     - 2.42
+     - 37.84
+     - 20.60
+   * - Grade synthesis
+     - 10,748
+     - 14,201
+     - 781 (3.0%)
+     - 1.53
+     - 28.54
+     - 9.18
+   * - GT1
+     - 16,333
+     - 14,334
+     - 529 (1.7%)
+     - 2.36
+     - 38.76
+     - 21.99
+   * - GT4
+     - 16,225
+     - 14,694
+     - 719 (2.3%)
+     - 2.33
+     - 39.65
+     - 20.22
+
+The grade's tile leaks 62.2 uW at TT against 60.9 uW for release 1.1's,
+2.2% more. The 719 SLVT cells of GT4 (2.3% of cells) give a third of its
+leakage. Layout repair took SLVT from 4.6% at placement to 2.3%, as setup
+margin came back after the tree. SLVT stays far under the ceiling of 28%.
