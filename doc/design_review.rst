@@ -319,7 +319,9 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
        every output and ``cfg`` read equal in every cycle after reset, by
        k-induction on a miter (section 14.5). A change whose proof does not
        decide is left out.
-     - The proof and its failing self-test, in CI, for each grade RTL change
+     - The proof and its failing self-test, in CI, for each grade RTL
+       change. The grade closed without one (*1200 MHz grade: layout and closure*,
+       section 3.2), so none stands.
    * - G5
      - CI had no time for the grade. Routing every level of both designs
        doubles its work (about 16,000 CPU seconds for one design in run

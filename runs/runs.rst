@@ -1194,3 +1194,89 @@ sources that were committed later in the stated commit.
      - --
      - 6,518
      - runs/signoff/tile_S28_eco_release.txt
+   * - GP1
+     - a2d7f40 (work tree)
+     - grade tile, trial at 0.833 ns, 606 ps on every port
+     - placement
+     - +48.2 (ideal clocks)
+     - 0
+     - --
+     - --
+     - --
+     - 28,345
+     - 6,037
+     - :doc:`grade_1200`
+   * - GT1
+     - 22b5820
+     - grade tile, inputs 250 ps and outputs 227 ps in the tile
+     - GDS
+     - +13.3 (+64.5 placed)
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 31,190
+     - 6,524
+     - :doc:`grade_1200`
+   * - GT2
+     - 22b5820 (work tree)
+     - grade tile, growth factor 1.129
+     - GDS, equal to GT1 (same outline)
+     - +13.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 31,190
+     - 6,524
+     - :doc:`grade_1200`
+   * - GT3
+     - 526353a (work tree)
+     - grade tile, core height to the nearest row pair (release 1.0's core)
+     - GDS; utilization 68.54%, over the band
+     - +12.3 (+52.3 placed)
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 31,374
+     - 6,570
+     - :doc:`grade_1200`
+   * - GT4
+     - 886cddd
+     - grade tile, width makes up the row pairs, factor 1.134
+     - GDS, views; utilization 68.03%
+     - +10.4 (+45.0 placed)
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 31,632
+     - 6,556
+     - :doc:`grade_1200`
+   * - GC1
+     - 886cddd (work tree)
+     - grade cluster over GT4's views
+     - GDS
+     - +14.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 30,840
+     - 5,675
+     - :doc:`grade_1200`
+   * - GS1
+     - 886cddd (work tree)
+     - grade tile GT4, full sign-off of gpc_tile_1200 before the grade's
+       bench patch
+     - stopped after slack; power and drop named a run that the bench
+       does not have (fixed in the configurations)
+     - +17.4
+     - 0
+     - +6.7
+     - --
+     - --
+     - --
+     - 6,556
+     - :doc:`grade_1200`
