@@ -169,7 +169,114 @@ was held to four threads and while the load rose from 0.8 to 5.6, took
 failed, and its log was written over before its cause was read. The next
 run at 0.909 ns passed in 34.3 s.
 
-5 Not covered
+5 Escape of the live peak fault
+===============================
+
+The grade's configuration plants release 1.1's ten held-peak faults. In
+its first faults run, ``held_peak_live_kept_in_reset`` (the live peak's
+clock gate does not open in reset) passed all twelve runs at 0.833 ns,
+where release 1.1's run S22 had caught it at 0.909 ns in the regs run:
+
+.. code-block:: text
+
+   [21566.759 ns] ERROR live peak after rst_n: tile 7 HELD_PEAK (80c9) reads 00000073, expected 00000000
+
+Near the end of the held-peak checks, ten messages are sent to tile 7 and
+forty to tile 3 under a saturated ring, and ``rst_n`` is asserted 20 cycles
+later. The last of tile 7's messages is counted about 17 cycles after it
+enters on the west edge, and the tile's core reset begins six cycles after
+the pin. The last rise of tile 7's held count and the first cycle of its
+reset therefore fall within one cycle of each other. Where the count rises
+in that first cycle, the gate opens on the compare term and the live peak
+takes its reset value, so the fault clears the peak exactly as the design
+does. Which cycle the rise falls in is set by the phase of the preceding
+register access against the core clock, so the period changes only the odds.
+A monitor of tile 7's register block, bound into a scratch copy of the bench
+and built as sign-off builds it, shows both cases with the fault (seed 1):
+
+.. code-block:: text
+
+   0.833 ns   20778.693 ns  tile rst_n 1  held_count 114  live 113
+              20779.527 ns  tile rst_n 0  held_count 115  live 114
+              20780.361 ns  tile rst_n 0  held_count   0  live   0
+   0.909 ns   21061.495 ns  tile rst_n 1  held_count 115  live 114
+              21062.405 ns  tile rst_n 0  held_count 115  live 115
+              21063.315 ns  tile rst_n 0  held_count   0  live 115
+
+A count derived from the periods would not help, because the race is one
+core cycle wide at both. The grade's bench patch (commit 55bbb5f) now sends
+tile 7's burst alone and reads tile 7's ``QUEUE_LEVEL`` until its ten
+messages are all counted, at most four times. Only then are tile 3's flits
+sent and ``rst_n`` asserted 20 cycles later, so the ring is still busy
+across the reset while tile 7's count stands still. The bench also checks
+tile 7's ``HELD_PEAK`` against the model before the reset. It fails when the
+level is not reached, since the count may then rise in the reset, and when
+that ``HELD_PEAK`` is 0, since the first read after the reset could then not
+tell a cleared snapshot from a kept one. In two scratch copies of the bench
+these checks were seen to fail, once with the ring agent paused during the
+reads and once with tile 7 drained and written twice before them:
+
+.. code-block:: text
+
+   ERROR before rst_n: tile 7 QUEUE_LEVEL reads 104, expected 114, so its count may still rise in the reset
+   ERROR before rst_n: tile 7 HELD_PEAK is 0, so the reset has no snapshot to clear
+
+The regs run with the fault was repeated over seeds 1 to 16 (``+seed``,
+which sets the register clock phase and the cluster number) before and
+after the change. The table below gives the seeds on which the fault was
+caught and the cycles from the last rise of tile 7's held count to the
+first cycle of its reset. The Verilator runs are built as sign-off builds
+the bench, the others use the project's simulator.
+
+=============================== ============== ============== ==================
+Bench and simulator             0.909 ns       0.833 ns       Cycles, rise to
+                                                              reset
+=============================== ============== ============== ==================
+Before, Verilator               11 of 16       5 of 16        0 (escaped) or 1
+Before, simulator               9 of 16        9 of 16        not measured
+After, Verilator                16 of 16       16 of 16       109 to 121
+After, simulator                16 of 16       16 of 16       not measured
+=============================== ============== ============== ==================
+
+Without the fault, the regs run passed on all 16 seeds at both periods in
+both simulators. The change adds three register reads to the regs run
+(25,877 cycles and 21,582 ns at 0.833 ns, from 25,517 and 21,282 ns), and
+touches no other run.
+
+The sign-off faults run (``signoff run signoff/gpc_tile_1200.toml --only
+lock,design,bench,faults -j 4``, after ``make g1200-designs``) passed the
+bench and caught all ten faults in 738 s. In the grade's earlier run, four
+of them had ended with a compile error on a full disk, and these now fail on
+their own checks. The first failure of each fault is listed below.
+
+===================================== ============================================================
+Fault                                 First failure at 0.833 ns
+===================================== ============================================================
+held_peak_no_restart                  ``regs``, after the drain: tile 0 reads 248, expected 0
+held_peak_queue_level                 ``regs``, at the accept limit: tile 0 reads 232, expected 248
+held_peak_late_snapshot               ``regs``, E4 round 0: tile 1 reads 5 and 5, expected 6 and 5
+held_peak_restart_zero                ``regs``, E4 round 0: tile 2 reads 5 and 5, expected 6 and 5
+held_peak_snapshot_kept_in_reset      ``regs``, first read of tile 7 after ``rst_n`` gives 105
+held_peak_live_kept_in_reset          ``regs``, live peak after ``rst_n``: tile 7 reads 115, expected 0
+held_count_without_entries            ``regs``, at the accept limit: tile 0 reads 232, expected 248
+held_count_without_update             ``regs``, E4 round 0: tile 0 reads 5 and 5, expected 6 and 5
+held_peak_late_compare                ``regs``, E4 round 0: tile 1 reads 5 and 5, expected 6 and 5
+broadcast_one_tile                    every run but ``ownership``, first in ``workload`` (two ready
+                                      contexts ran 0 instructions per cycle)
+===================================== ============================================================
+
+The bench runs of section 4 were made again with the change. They are given
+below, at a one-minute load of 11 to 14 on 15 cores.
+
+============================================================ ==================================== ==========
+Command                                                      Result                               Time
+============================================================ ==================================== ==========
+``make g1200-bench``                                         12 of 12 pass                        25.4 s
+``make g1200-bench GRADE_BENCH_PERIOD=0.909``                12 of 12 pass                        26.6 s
+``make g1200-bench-phases-selftest``                         pass (2 and 2 bands, then 7 and 8)   4.6 s
+============================================================ ==================================== ==========
+
+6 Not covered
 =============
 
 - The bench itself does not check that the drain-victim case is reached.
@@ -182,3 +289,7 @@ run at 0.909 ns passed in 34.3 s.
   exist yet, so the sign-off bench check was not run on the grade.
 - The 40 s limit of ``make g1200-bench`` is wall time, and can fail on a
   loaded machine, as it did once here.
+- The seed sweeps of section 5 and the failing precondition checks were run
+  in scratch copies of the bench. The faults were planted and judged at
+  0.833 ns only, through sign-off, and at 0.909 ns only the live peak fault
+  was run, over the seeds of section 5.
