@@ -1280,3 +1280,41 @@ sources that were committed later in the stated commit.
      - --
      - 6,556
      - :doc:`grade_1200`
+   * - GC2
+     - 3dd9c7d (work tree)
+     - grade cluster again, after its bump table's name became a setting
+     - GDS, views; same figures as GC1
+     - +14.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 30,840
+     - 5,675
+     - :doc:`grade_1200`
+   * - GS2
+     - 784c1e8 (work tree)
+     - grade tile GT4, full sign-off of gpc_tile_1200
+     - SIGNOFF FAIL: faults 5 of 10 (four runs stopped on a full disk, and
+       the live peak kept in reset passed the bench); record (no row yet)
+     - +17.4
+     - 0
+     - +6.7
+     - --
+     - 0 (deck)
+     - --
+     - 6,556
+     - runs/signoff/tile_GS2_grade.txt
+   * - GS3
+     - 3dd9c7d
+     - grade cluster GC2, full sign-off of gpc_cluster_1200
+     - SIGNOFF FAIL: levels (GS2's tile report), record (no row yet); every
+       other check passes, 193.62 mW
+     - +22.2
+     - 0
+     - +6.1
+     - --
+     - 0 (deck)
+     - --
+     - 5,676
+     - runs/signoff/cluster_GS3_grade.txt
