@@ -67,6 +67,28 @@ gpc_tile,setup_slack_ns,0.003311
 gpc_tile,synth_cells,25351
 gpc_tile,timed_endpoints,47284
 gpc_tile,wire_length_um,250429
+gpc_tile_1200,bench_accept_rate,1
+gpc_tile_1200,bench_busy1_end_ns,13546.8
+gpc_tile_1200,bench_busy1_start_ns,11560.1
+gpc_tile_1200,bench_cycles,43065
+gpc_tile_1200,bench_idle_end_ns,8187.4
+gpc_tile_1200,bench_idle_start_ns,7186.8
+gpc_tile_1200,bench_ipc_busy,0.9982
+gpc_tile_1200,bench_ipc_two_ready,0.3997
+gpc_tile_1200,bench_peak_end_ns,25796.8
+gpc_tile_1200,bench_peak_start_ns,20696.8
+gpc_tile_1200,cell_area_um2,6555.78
+gpc_tile_1200,core_area_um2,9687.54
+gpc_tile_1200,die_area_um2,10127.3
+gpc_tile_1200,excepted_endpoints,0
+gpc_tile_1200,exceptions,2
+gpc_tile_1200,hold_slack_ns,0.006705
+gpc_tile_1200,period_ns,0.833
+gpc_tile_1200,power_mw,9.45778
+gpc_tile_1200,setup_slack_ns,0.017432
+gpc_tile_1200,synth_cells,25730
+gpc_tile_1200,timed_endpoints,47360
+gpc_tile_1200,wire_length_um,250072
 gpc_tile_held_peak,bench_accept_rate,1
 gpc_tile_held_peak,bench_busy1_end_ns,13656.8
 gpc_tile_held_peak,bench_busy1_start_ns,11667.1
