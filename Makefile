@@ -14,6 +14,7 @@ include flow/cluster.mk
 include flow/eco/eco.mk
 include flow/grade.mk
 include tests/bench/bench_grade.mk
+include flow/checks/grade_checks.mk
 include flow/checks/checks.mk
 include flow/report/report.mk
 include flow/equiv.mk

@@ -49,8 +49,14 @@ KIT_LEFS            := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CLUSTER_JSON        := designs/gpc_cluster.json
 CHECK_CLUSTER_RTL   := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLUSTER_JSON))
 SRAM_MODELS         := model/fakeram_256x64.sv model/fakeregfile_128x64.sv
+CLOCK_GATE_MODEL    ?= tb/cells/ICGx1_ASAP7_75t_R.sv
 BENCH_FILES         := $(shell cat tb/bench.f)
 BENCH_LOG           ?= $(CHECKS_OUT)/bench/workload.log
+
+# plusargs of every workload run and of the four-state run, such as the core
+# clock period of a grade (+period_ns=N)
+BENCH_PLUSARGS      ?=
+FOUR_STATE_PLUSARGS ?=
 
 # ------------------------------------------------------------------------------
 # Make functions
@@ -156,10 +162,10 @@ check-clock-slew:
 # ------------------------------------------------------------------------------
 $(CHECKS_OUT)/four_state/files.f: $(CLUSTER_JSON)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(CHECK_CLUSTER_RTL) $(SRAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(CHECKS)/four_state_tb.sv > $@
+	@printf '%s\n' $(CHECK_CLUSTER_RTL) $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(CHECKS)/four_state_tb.sv > $@
 
 check-four-state: $(CHECKS_OUT)/four_state/files.f
-	@$(SIM) four_state_tb $< > $(CHECKS_OUT)/four_state/simulation.log 2>&1; result=$$?; \
+	@$(SIM) four_state_tb $< $(FOUR_STATE_PLUSARGS) > $(CHECKS_OUT)/four_state/simulation.log 2>&1; result=$$?; \
 	grep -E '^(CHECK|note|[0-9.]+ ns:)' $(CHECKS_OUT)/four_state/simulation.log; \
 	grep -q '^CHECK four_state_unknown .* PASS$$' $(CHECKS_OUT)/four_state/simulation.log && test $$result -eq 0
 
@@ -180,8 +186,8 @@ check-scan-shift:
 # The workload run on the RTL gives the SRAM counts.
 $(BENCH_LOG): $(CHECK_CLUSTER_RTL) $(SRAM_MODELS) $(BENCH_FILES) tb/bench.f
 	@mkdir -p $(@D)
-	@printf '%s\n' $(CHECK_CLUSTER_RTL) $(SRAM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) > $(@D)/files.f
-	@$(SIM) gpc_cluster_tb $(@D)/files.f +test=workload > $@ 2>&1 || true
+	@printf '%s\n' $(CHECK_CLUSTER_RTL) $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(BENCH_FILES) > $(@D)/files.f
+	@$(SIM) gpc_cluster_tb $(@D)/files.f +test=workload $(BENCH_PLUSARGS) > $@ 2>&1 || true
 
 # The workload run on the final netlists gives the activity for power, one run
 # a window, each ending with its window: idle, one tile busy (busy1) and peak,
@@ -209,7 +215,7 @@ $(POWER_DIR)/sim: $(CLUSTER_FINAL_V) $(TILE_FINAL_V) $(SRAM_MODELS) $(BENCH_FILE
 
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/sim $(BENCH_LOG)
 	@windows=$$(awk '$$1 == "FIGURE" && $$2 ~ /_(start|end)_ns$$/ { printf "+%s=%s ", $$2, $$3 }' $(BENCH_LOG)); \
-	$(SIM_NETLIST) run $(POWER_DIR) +test=workload +power_dump=$@ +power_window=$* $$windows \
+	$(SIM_NETLIST) run $(POWER_DIR) +test=workload $(BENCH_PLUSARGS) +power_dump=$@ +power_window=$* $$windows \
 	  > $(POWER_DIR)/$*.log 2>&1; \
 	grep -q "^power_dump: window $* dumped" $(POWER_DIR)/$*.log || \
 	  { rm -f $@; tail -5 $(POWER_DIR)/$*.log; exit 1; }
@@ -224,7 +230,7 @@ check-power-ratio: $(POWER_VCDS)
 SRAM_PIN_LOG := $(POWER_DIR)/sram_pins.log
 
 $(SRAM_PIN_LOG): $(POWER_DIR)/sim $(BENCH_LOG)
-	@$(SIM_NETLIST) run $(POWER_DIR) +test=workload $(call sram_marks,$(BENCH_LOG)) > $@ 2>&1 || true
+	@$(SIM_NETLIST) run $(POWER_DIR) +test=workload $(BENCH_PLUSARGS) $(call sram_marks,$(BENCH_LOG)) > $@ 2>&1 || true
 
 # the tiles' access counters, then the macros' pins
 check-sram-enables: $(BENCH_LOG) $(SRAM_PIN_LOG)

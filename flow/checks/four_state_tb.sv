@@ -6,9 +6,11 @@
 
 module four_state_tb;
 
-  localparam real CLK_NS     = 0.909;
   localparam real REG_CLK_NS = 10.0;
   localparam int  CYCLES     = 400;
+
+  // +period_ns sets the core clock, as in the testbench
+  real clk_ns = 0.909;
 
   logic        clk;
   logic        reg_clk;
@@ -44,8 +46,10 @@ module four_state_tb;
   // Clocks
   // ---------------------------------------------------------------------------
   initial begin
+    void'($value$plusargs("period_ns=%f", clk_ns));
+    if (!(clk_ns > 0.0)) $fatal(1, "four_state_tb: core clock period %f ns", clk_ns);
     clk = 1'b0;
-    forever #(CLK_NS / 2) clk = ~clk;
+    forever #(clk_ns / 2) clk = ~clk;
   end
 
   initial begin
@@ -137,7 +141,8 @@ module four_state_tb;
       end
     end
 
-    $display("note: %0d cycles, %0d control outputs each", samples, 5 + 8 * TILE_OUTPUTS);
+    $display("note: %0d cycles, clk period %0.3f ns, %0d control outputs each", samples, clk_ns,
+             5 + 8 * TILE_OUTPUTS);
     $display("CHECK four_state_unknown %0d.00 0 %s", unknown, unknown ? "FAIL" : "PASS");
     if (unknown) $error("control outputs unknown after reset");
     $finish;
