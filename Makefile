@@ -105,7 +105,7 @@ CI_ECO      := eco-tile-final eco-tile-equiv eco-ci-cluster signoff-bench-eco
 CI_GRADE    := g1200-designs g1200-tile-place g1200-tile-final g1200-tile-views g1200-cluster-place \
                g1200-cluster-final signoff-layout-tile-1200 signoff-layout-cluster-1200 \
                signoff-early-tile-1200 signoff-early-cluster-1200 signoff-bench-1200 g1200-tile-equiv \
-               g1200-cluster-equiv released-layouts g1200-bench-phases-selftest
+               g1200-cluster-equiv released-layouts g1200-bench-phases-selftest g1200-checks-selftest
 CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST) $(CI_ECO) $(CI_GRADE)
 
 # parts that build each part's inputs
@@ -169,6 +169,7 @@ ci_after_formal-combine-terms-selftest  := formal-combine-terms
 ci_after_formal-rx-request              := formal-combine-terms-selftest
 ci_after_signoff-bench-1200             := signoff-bench-cluster
 ci_after_g1200-bench-phases-selftest    := signoff-bench-1200
+ci_after_g1200-checks-selftest          := checks-selftest
 ci_after_g1200-tile-equiv               := signoff-early-tile-1200
 ci_after_g1200-cluster-equiv            := signoff-early-cluster-1200
 
