@@ -226,3 +226,58 @@ The grade's tile leaks 62.2 uW at TT against 60.9 uW for release 1.1's,
 2.2% more. The 719 SLVT cells of GT4 (2.3% of cells) give a third of its
 leakage. Layout repair took SLVT from 4.6% at placement to 2.3%, as setup
 margin came back after the tree. SLVT stays far under the ceiling of 28%.
+
+4 Cluster
+=========
+
+The cluster was laid out over GT4's views with the release's scripts and the
+grade's constraints (ring 334 ps, network link 417 ps, register port 5 ns on
+``reg_clk``). Its outline follows the tile: 525.960 x 262.980 um
+(138,317 um2, under the goal of 143,100 um2) with channels of 9.72 um, the
+release's arrangement, pin order and edges. Run GC1 reached GDS with setup
++14.0 ps and hold +6.5 ps at the flow, 30,840 cells of its own and 11.5%
+SLVT among them. The cluster's bump table then took its committed copy's
+name from a setting, which made the next make redo the cluster from its
+floorplan (GC2). GC2 gave the same cells, area and slack as GC1, and is the
+layout that is signed off.
+
+The cluster's sign-off (GS3) met setup by 22.2 ps on the register block's
+stop counters (``u_reg.g_stop_count[25].count``) and hold at FF by 6.1 ps in
+the ring stops' buffers. Flat timing across the hierarchy (run K6) gives
++14.0 ps at SS on the tile's own paths and +6.5 ps of hold at FF.
+
+5 Sign-off
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Run
+     - Configuration
+     - Result
+   * - GS1
+     - gpc_tile_1200
+     - Stopped after its timing checks (+17.4 / +6.7 ps). Power and drop had
+       named a workload that the bench does not have (``test=workload``,
+       where every run carries ``+period_ns=0.833``); both configurations
+       now name ``test=workload,period_ns=0.833``.
+   * - GS2
+     - gpc_tile_1200
+     - FAIL on faults and record. Four fault runs stopped on a full disk
+       (old build folders of earlier releases were removed), and the fault
+       that keeps the live peak in reset passed every bench run. The
+       testbench reached the reset check at a clock phase where the last
+       count rise opened the live peak's gate in the first reset cycle
+       (runs/bench_phases.rst, section 5), so the grade's bench patch now
+       counts tile 7's messages before the reset and fails when it cannot.
+   * - GS3
+     - gpc_cluster_1200
+     - FAIL on levels (it reads GS2's tile report) and record; every other
+       check passed, 193.62 mW, mutants 30 of 30 and 20 of 20.
+   * - GS4
+     - gpc_tile_1200, ``--record``
+     - SIGNOFF PASS, faults 10 of 10, 22 figures written to
+       runs/signoff.csv. Setup +17.4 ps, hold +6.7 ps, 9.458 mW, drop 0.21%
+       and 0.23%, mutants 29 of 30 and 20 of 20 (27 and 19 by the design's
+       bench alone), coverage 100% of lines and branches.
