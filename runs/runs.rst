@@ -1318,3 +1318,15 @@ sources that were committed later in the stated commit.
      - --
      - 5,676
      - runs/signoff/cluster_GS3_grade.txt
+   * - GS4
+     - b9cf8af
+     - grade tile GT4, ``signoff run --record`` of gpc_tile_1200
+     - SIGNOFF PASS; faults 10 of 10; record written
+     - +17.4
+     - 0
+     - +6.7
+     - --
+     - 0 (deck)
+     - --
+     - 6,556
+     - runs/signoff/tile_GS4_grade.txt
