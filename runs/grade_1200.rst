@@ -1,6 +1,6 @@
-==================================
+====================================
  1200 MHz grade: layout and closure
-==================================
+====================================
 
 The 1200 MHz grade implements release 1.1's function again from synthesis at
 a core-clock period of 0.833 ns (specification, section 14). This record
@@ -281,3 +281,56 @@ the ring stops' buffers. Flat timing across the hierarchy (run K6) gives
        runs/signoff.csv. Setup +17.4 ps, hold +6.7 ps, 9.458 mW, drop 0.21%
        and 0.23%, mutants 29 of 30 and 20 of 20 (27 and 19 by the design's
        bench alone), coverage 100% of lines and branches.
+   * - GS5
+     - gpc_cluster_1200, ``--record``
+     - SIGNOFF PASS, with ``levels`` reading GS4's tile report, 23 figures
+       written to runs/signoff.csv. Setup +22.2 ps, hold +6.1 ps, 193.62 mW
+       with the SRAMs at 3.3 mW, drop 0.87% and 1.20%, mutants 30 of 30 and
+       20 of 20, coverage 99.8% of lines and 99.4% of branches.
+
+6 Project checks
+================
+
+Run K6 is ``make g1200-checks`` on GT4 and GC2: every project check with the
+grade's constraints, scan reports and sources, the workload, power and SRAM
+runs at 0.833 ns, and a last check that each of those runs applied
+0.833 ns. Its CHECK lines are in runs/signoff/checks_K6_grade.txt. Every
+line with a limit passes. The main figures against release 1.1's (K5) are
+in the README's table. Standard-cell power was 10.37, 19.51 and 92.86 mW in
+the idle, one-tile and peak windows, 11.17% and 21.01% of peak, against
+11.50% and 21.28% at 1.1 GHz: leakage grew by 2.2% in the tile and dynamic
+power by about the ratio of the clocks.
+
+The same checks on release 1.0's layouts give the same 60 CHECK lines as
+before the checks took the grade's settings (their period, plusargs and
+model paths default to the release's).
+
+7 Testbench at 0.833 ns
+=======================
+
+The bench's sweeps across the register clock, the grade's bench patch and
+its phase self-test are recorded in runs/bench_phases.rst. The twelve runs
+took 22.1 s and, after the live-peak precondition was added, 25.4 s at
+0.833 ns (``make g1200-bench``).
+
+8 CI
+====
+
+CI6, the service's run of release 1.1's last commit before the grade, took
+1,751 s (runs/ci_time.rst). CI now also builds the grade's two levels to
+views, runs their layout, early and bench sign-off groups, the equivalence
+of their netlists and the two self-tests of the grade's bench and checks,
+and compares the released layouts with their sums. The parts that this adds
+were run one by one in the work tree: the early groups took 174 s (tile) and
+182 s (cluster), the equivalence checks 26 s and 35 s, the tile's flow to
+GDS about 2.5 minutes and the cluster's about 12 minutes, at four threads.
+
+9 Not checked
+=============
+
+- The threshold mix of GT3 was not taken, since its netlist was not kept.
+- No clean checkout of the grade's commit has run ``make signoff`` or
+  ``signoff run --release``, so release 1.2 is not declared.
+- CI with the grade's parts was not timed from a clean clone.
+- Sign-off's DRC ran on its default draw of windows: 36 of the tile's 117
+  and 287 of the cluster's 1,431, all clean.

@@ -1330,3 +1330,28 @@ sources that were committed later in the stated commit.
      - --
      - 6,556
      - runs/signoff/tile_GS4_grade.txt
+   * - GS5
+     - b3a3134 (work tree)
+     - grade cluster GC2 with the tile of GS4, ``signoff run --record`` of
+       gpc_cluster_1200
+     - SIGNOFF PASS; levels pass; record written; 193.62 mW
+     - +22.2
+     - 0
+     - +6.1
+     - --
+     - 0 (deck)
+     - --
+     - 5,676
+     - runs/signoff/cluster_GS5_grade.txt
+   * - K6
+     - b3a3134
+     - project checks on GT4 and GC2, ``make g1200-checks``
+     - 49 checks pass, 12 clock-slew figures
+     - +14.0 (flat)
+     - 0
+     - +6.5 (flat)
+     - --
+     - --
+     - --
+     - --
+     - runs/signoff/checks_K6_grade.txt

@@ -22,6 +22,29 @@ gpc_cluster,setup_slack_ns,0.029747
 gpc_cluster,synth_cells,19311
 gpc_cluster,timed_endpoints,46342
 gpc_cluster,wire_length_um,780617
+gpc_cluster_1200,bench_accept_rate,1
+gpc_cluster_1200,bench_busy1_end_ns,13546.8
+gpc_cluster_1200,bench_busy1_start_ns,11560.1
+gpc_cluster_1200,bench_cycles,43065
+gpc_cluster_1200,bench_idle_end_ns,8187.4
+gpc_cluster_1200,bench_idle_start_ns,7186.8
+gpc_cluster_1200,bench_ipc_busy,0.9982
+gpc_cluster_1200,bench_ipc_two_ready,0.3997
+gpc_cluster_1200,bench_peak_end_ns,25796.8
+gpc_cluster_1200,bench_peak_start_ns,20696.8
+gpc_cluster_1200,cell_area_um2,5676.39
+gpc_cluster_1200,core_area_um2,50064.8
+gpc_cluster_1200,die_area_um2,138317
+gpc_cluster_1200,excepted_endpoints,730
+gpc_cluster_1200,exceptions,12
+gpc_cluster_1200,hold_slack_ns,0.006121
+gpc_cluster_1200,max_delays_ns,0.833
+gpc_cluster_1200,period_ns,0.833
+gpc_cluster_1200,power_mw,193.617
+gpc_cluster_1200,setup_slack_ns,0.022238
+gpc_cluster_1200,synth_cells,19461
+gpc_cluster_1200,timed_endpoints,46342
+gpc_cluster_1200,wire_length_um,777772
 gpc_cluster_held_peak,bench_accept_rate,1
 gpc_cluster_held_peak,bench_busy1_end_ns,13656.8
 gpc_cluster_held_peak,bench_busy1_start_ns,11667.1
