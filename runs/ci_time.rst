@@ -68,6 +68,8 @@ CI5   cc9913b, on the    PASS                                 27.9 min   --     
       CI service
 CI6   1fcd786, on the    PASS                                 29.2 min   --           --
       CI service
+CI7   843743e, clean     PASS, 48 parts                       36.9 min   --           mean 15 to
+      clone here                                                                        20 (samples)
 ===== ================== ==================================== ========== ============ ===========
 
 CI4 is the CI service's own run of commit 4cf2746 once it had landed, which
@@ -84,6 +86,21 @@ CI6 is the service's run of 1fcd786, release 1.1's last commit before the
 self-test, the combining-terms proof and its self-test, and the receive
 request proof). It passed in 1,751 s, 78 s more than CI5. This is the time of
 CI from a clean clone before the grade joins it.
+
+CI7 ran ``.ci/run`` from a clean clone of 843743e, the first commit with the
+1200 MHz grade's parts, with an empty build folder and an empty ``HOME``
+under ``env -i``, on this machine with no other run of the project beside
+it. All 48 parts passed in 2,212 s (2,217 s with the package step), 7.4
+minutes over the aim of 30. The grade adds two layout sign-off groups to
+the two that CI already ran, and the tile's layout groups are the longest
+parts: 1,543 s for the release's tile and 1,550 s for the grade's, after
+their flows (78 + 153 s and 82 + 153 s). The cluster's layout groups took
+971 and 1,021 s, after flows of 142 + 625 and 148 + 731 s. The four groups
+ran side by side with the bench groups, the grade's cluster flow and the
+proofs, so the machine's load stood at 15 to 20 on 15 cores (sampled at
+three times during the run).
+The time is recorded here and not yet brought back to 30 minutes. The
+released layouts' comparison took 13 s.
 
 In CI1 the runner's environment had no ``FLOW_HOME``, and synthesis reads
 the kit's path from it, so the layout stopped at its first step. ``.ci/run``

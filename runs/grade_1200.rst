@@ -321,9 +321,13 @@ CI6, the service's run of release 1.1's last commit before the grade, took
 views, runs their layout, early and bench sign-off groups, the equivalence
 of their netlists and the two self-tests of the grade's bench and checks,
 and compares the released layouts with their sums. The parts that this adds
-were run one by one in the work tree: the early groups took 174 s (tile) and
-182 s (cluster), the equivalence checks 26 s and 35 s, the tile's flow to
-GDS about 2.5 minutes and the cluster's about 12 minutes, at four threads.
+were run one by one in the work tree first: the early groups took 174 s
+(tile) and 182 s (cluster), the equivalence checks 26 s and 35 s, the
+tile's flow to GDS about 2.5 minutes and the cluster's about 12 minutes, at
+four threads. A clean clone of 843743e then passed all 48 parts of CI in
+2,212 s (run CI7), 7.4 minutes over the aim of 30, and its comparison of
+the released layouts passed there too, so a clean build gives release 1.0's
+and release 1.1's layouts byte for byte with the grade's changes in.
 
 9 Not checked
 =============
@@ -331,6 +335,7 @@ GDS about 2.5 minutes and the cluster's about 12 minutes, at four threads.
 - The threshold mix of GT3 was not taken, since its netlist was not kept.
 - No clean checkout of the grade's commit has run ``make signoff`` or
   ``signoff run --release``, so release 1.2 is not declared.
-- CI with the grade's parts was not timed from a clean clone.
+- CI with the grade's parts was timed on this machine only (CI7), not on
+  the CI service.
 - Sign-off's DRC ran on its default draw of windows: 36 of the tile's 117
   and 287 of the cluster's 1,431, all clean.

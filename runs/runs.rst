@@ -1355,3 +1355,15 @@ sources that were committed later in the stated commit.
      - --
      - --
      - runs/signoff/checks_K6_grade.txt
+   * - CI7
+     - 843743e, clean clone
+     - CI with the grade's parts, ``.ci/run`` with an empty build folder
+     - PASS, 48 parts, 2,212 s; released layouts equal
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`ci_time`
