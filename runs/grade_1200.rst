@@ -175,6 +175,15 @@ and none was made. The combining update stage (``update_slot`` to the
 entries' ``msg_q``) was the worst path after the tree in GT1 (+21.2 ps) and
 is not among the worst five at sign-off.
 
+Trial GP2 then placed GT4's scan netlist with the placement's setup repair
+aiming at 60 ps (``repair_timing -setup -setup_margin 60``, in a copy of the
+placement script that is not committed). It reached +75.1 ps with ideal
+clocks, with 6.8% SLVT cells (1,946) and 6,041.3 um2 of cells against
+GT4's 6,050.3 um2, so sizing and thresholds reach the placed target without
+an RTL change. GP2 was not carried through the tree and routing, and the
+layouts that are signed off are GT4's. A setting for that margin, and a
+layout carried from it to sign-off, are the next run to judge.
+
 3.3 Threshold mix
 -----------------
 

@@ -1367,3 +1367,15 @@ sources that were committed later in the stated commit.
      - --
      - --
      - :doc:`ci_time`
+   * - GP2
+     - 6f101a3 (placement script with a 60 ps setup margin, not committed)
+     - grade tile, placement trial on GT4's scan netlist and outline
+     - placement
+     - +75.1 (ideal clocks)
+     - 0
+     - --
+     - --
+     - --
+     - 28,487
+     - 6,041
+     - :doc:`grade_1200`
