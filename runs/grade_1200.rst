@@ -296,6 +296,12 @@ the ring stops' buffers. Flat timing across the hierarchy (run K6) gives
        written to runs/signoff.csv. Setup +22.2 ps, hold +6.1 ps, 193.62 mW
        with the SRAMs at 3.3 mW, drop 0.87% and 1.20%, mutants 30 of 30 and
        20 of 20, coverage 99.8% of lines and 99.4% of branches.
+   * - GS6
+     - gpc_tile_1200, ``--release``
+     - SIGNOFF PASS with the release bars on the work build (a trial; the
+       release's own runs come after a clean build), faults 10 of 10,
+       record 24 of 24. The survivors of the design's bench alone are the
+       release's known ones (tile 11, 12, 13 and 101).
 
 6 Project checks
 ================

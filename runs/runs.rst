@@ -1379,3 +1379,16 @@ sources that were committed later in the stated commit.
      - 28,487
      - 6,041
      - :doc:`grade_1200`
+   * - GS6
+     - 6f101a3
+     - grade tile GT4 in the work build, ``signoff run --release`` of
+       gpc_tile_1200 (a trial, not release 1.2's clean build)
+     - SIGNOFF PASS with the release bars; faults 10 of 10; record 24 of 24
+     - +17.4
+     - 0
+     - +6.7
+     - --
+     - 0 (deck)
+     - --
+     - 6,556
+     - runs/signoff/tile_GS6_grade_release_trial.txt
