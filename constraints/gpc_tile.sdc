@@ -85,10 +85,10 @@ set_load 10 $sram_outputs
 # ------------------------------------------------------------------------------
 # Every port has a tile flop behind it with only buffers between, so a quarter
 # period on the tile's side covers the buffer, the wire and setup. The top keeps
-# three quarters to or from its own flops, and half a period where it turns a
-# tile output straight back into a tile input (rx_ready to rx_valid, lk_ready to
-# lk_valid). Its port flops launch no earlier than the mean arrival, so the
-# earliest input comes one clock-to-output after it.
+# three quarters to or from its own flops. It registers rx_ready and lk_ready
+# before use, so no top path turns a tile output back into a tile input. The
+# top's flops are clocked 26 to 34 ps ahead of the tiles' mean (specification,
+# section 7.4), which the flat timing check and the tile's hold margin cover.
 #
 # The SRAMs are clocked 120 ps before the mean tile flop (410 ps at SS), from a
 # typical-only view (218 ps clock-to-output, 50 ps setup and hold, derated 10%).
