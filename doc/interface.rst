@@ -111,7 +111,8 @@ Reset             Minimum       Assertion alone
                                 their tiles, and inject nothing. ``net_in_ready`` is low and the
                                 link packet in progress is held, to resume after the reset.
                                 A register access is not acknowledged until the core is out of
-                                reset.
+                                reset and the link accesses that the reset cut have been
+                                answered again (section 5.3).
 ``fabric_rst_n``  16 ``clk``    Ring stops (buffers, credits, counters) and the link framing are
                                 reset. A link packet in progress is abandoned. Replies to tile
                                 accesses still outstanding are discarded, and ``net_in_ready``
@@ -250,8 +251,13 @@ The framing (which word is a header and how many words follow) is reset only
 by ``fabric_rst_n``. While ``rst_n`` is asserted ``net_in_ready`` is low and
 the framing is held. Tile accesses that the core reset cut are issued again
 after it, so a packet cut by ``rst_n`` completes as if it had not been cut; a
-write may then reach the SRAM twice with the same data. A ``fabric_rst_n``
-abandons the packet in progress; the next word after the reset is a header.
+write may then reach the SRAM twice with the same data. No register access is
+performed after the reset until those accesses have been answered again.
+Dispatch is off after ``rst_n`` until a ``CONTROL`` write, so every handler
+after the reset sees the repeated writes. A write is issued again only when
+the reset follows its first copy within a few cycles, too soon for a handler
+dispatched after that copy to reach its ``vst``. A ``fabric_rst_n`` abandons
+the packet in progress; the next word after the reset is a header.
 
 6 Register port
 ===============
@@ -504,13 +510,17 @@ Pipeline load or ``vst`` and dispatch  The pipeline is served first; no dispatch
 Link access and pipeline or dispatch   The link is served last.
 on one bank
 Link access to an owned vertex         Waits until the owning handler ends; a ``vst`` of the
-                                       handler is therefore visible to a later link read.
+                                       handler is therefore visible to a later link read. It also
+                                       waits in a cycle in which dispatch decides for the vertex,
+                                       so a stream of messages for the vertex holds it back until
+                                       the stream ends.
 Link write and a message for the same  The order is free: a handler dispatched before the write
 vertex                                 reaches the SRAM reads the old state.
 ``send`` with a full inject queue      The instruction is issued again on the context's next turn.
 Register write to ``IMEM`` and a       Either word may be fetched.
 handler fetching it
-Register access and ``rst_n``          The access is acknowledged after the core leaves reset. A
+Register access and ``rst_n``          The access is acknowledged after the core leaves reset and
+                                       the link accesses that the reset cut are answered again. A
                                        write whose request is still up when the core leaves reset
                                        is performed again, so it takes effect even if it reached
                                        its register before the reset.

@@ -378,6 +378,10 @@ puts it out of step with the chip's network. The resets act as follows:
   packet in progress are held. The accesses that had no reply are issued
   again after the reset, in their order, and the packet then completes as if
   it had not been cut. A write may reach the SRAM twice with the same data.
+  A counter loaded with the held accesses during the reset counts their
+  replies down, and the register block starts no access while it is not
+  zero (section 5.3). A ``fabric_rst_n`` that abandons them leaves it at
+  the replies still in flight.
 - ``fabric_rst_n`` resets the framing. The outstanding tile accesses are
   counted by a counter that only ``rst_n`` resets. Their replies are discarded
   as they arrive, and ``net_in_ready`` stays low until the count is zero, so
@@ -688,7 +692,19 @@ Until then no port accepts a transfer:
 
 An access offered in the first cycle after a release waits and completes
 normally. A register access cut by ``rst_n`` is performed again after it,
-because the core side finds the synchronized request still high. After
+because the core side finds the synchronized request still high.
+
+After ``rst_n`` the register block also waits until the link's accesses that
+the reset cut have been answered again. Dispatch stays off until a
+``CONTROL`` write, so no handler reads a vertex before its repeated write
+lands, and the packet completes as if it had not been cut. A write is issued
+again only if the link enters reset by the fourth cycle after the write's
+grant, before its reply is counted, and the tile enters reset two cycles
+after the link. A handler dispatched after the grant reaches EX with a
+``vst`` no earlier than seven cycles after its dispatch (sections 2.2 and
+2.6), so none can write over the first copy before the reset stops it. The
+wait adds at most about 16 cycles to the first register access after the
+reset. After
 ``reg_rst_n`` alone, the register side starts no access until the
 synchronized completion is low.
 
