@@ -13,6 +13,7 @@ include flow/tile.mk
 include flow/cluster.mk
 include flow/eco/eco.mk
 include flow/grade.mk
+include flow/replay.mk
 include tests/bench/bench_grade.mk
 include flow/checks/grade_checks.mk
 include flow/checks/checks.mk
