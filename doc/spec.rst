@@ -387,9 +387,7 @@ puts it out of step with the chip's network. The resets act as follows:
   as they arrive, and ``net_in_ready`` stays low until the count is zero, so
   a reply to a read from before the reset never answers a new read.
 
-The controller drives ``lk_valid`` from ``lk_ready`` in the same cycle. Its
-issue decision for each tile must therefore be placed beside that tile's
-stop (section 7.3).
+The handshake with each tile's ``lk`` port is given in section 4.2.
 
 3.4 Register block
 ------------------
@@ -879,9 +877,9 @@ includes the 27 ps setup uncertainty.
        (218 ps and 10%), wire 30 ps. Earliest: advance of 167 ps at SS with
        OCV, clock-to-output 196 ps, wire 5 ps
 
-The top's paths then have the shares below. A loop from a tile output back
-to a tile input leaves the top 682 ps less the 200 ps that the tile uses
-behind its output. A buffered route at SS costs
+The top's paths then have the shares below. The stops and the link register
+``rx_ready`` and ``lk_ready`` before use (section 4.2), so no path runs from a
+tile output to a tile input in one cycle. A buffered route at SS costs
 about 90 ps per 100 um (M5 at 19 ohm/um and 0.17 fF/um, a BUFx4 every 100 um).
 A tile reaches its stop and SRAMs within about 100 um, and the link and
 register block at the spine centre within about 250 um.
@@ -899,16 +897,10 @@ register block at the spine centre within about 250 um.
    * - Top flop to a tile input
      - 682 ps (75%)
      - Up to 250 um
-   * - Tile output through top logic back to a tile input (``rx_ready`` to
-       ``rx_valid``, ``lk_ready`` to ``lk_valid``)
-     - 482 ps (53%)
-     - About 100 um each way
    * - Tile output to its SRAM
      - 40 ps of wire
      - Under 50 um
 
-The ``lk`` loop would need about 450 ps of wire alone over 250 um each way,
-so the link's issue decision for each tile is placed beside that tile's stop.
 The SRAM figures rest on the memories' typical-only timing and are estimates,
 as is every figure of this section. All of them are derived again from the
 first placed tile.
@@ -1350,16 +1342,11 @@ tile port then has the shares below. At SS a buffered M5 route costs about
      - 682 ps
      - 583 ps
      - Up to 250 um, 225 ps
-   * - Tile output through top logic back to a tile input (``rx_ready`` to
-       ``rx_valid``, ``lk_ready`` to ``lk_valid``)
-     - 482 ps
-     - 356 ps
-     - About 100 um each way, 180 ps
 
 With a top flop's clock-to-output of about 90 ps and its setup of about
-40 ps, the longest wire leaves over 220 ps in hand in the first two rows, and
-the loop leaves about 170 ps for its gates. Flat timing across the hierarchy
-at SS and FF checks every one of these paths on the grade's layouts.
+40 ps, the longest wire leaves over 220 ps in hand in both rows. Flat
+timing across the hierarchy at SS and FF checks every one of these paths on
+the grade's layouts.
 
 14.3 Clock plan
 ---------------
