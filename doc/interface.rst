@@ -481,9 +481,11 @@ its stop; it is not short-cut.
 --------------
 
 A tile issues one instruction per cycle when five or more contexts are ready
-and k/5 per cycle when k are ready (k below 5). Each instruction of a context
-sees the results of its previous instruction without stalls. A tile accepts
-one message per cycle while it holds fewer than 248.
+and k/5 per cycle when k are ready (k below 5). A register read of ``IMEM``
+takes one issue cycle from its tile, because it borrows the fetch port. Reads
+of other registers and writes of ``IMEM`` take none. Each instruction of a
+context sees the results of its previous instruction without stalls. A tile
+accepts one message per cycle while it holds fewer than 248.
 
 8 Requests that meet
 ====================

@@ -98,9 +98,11 @@ Tile registers       ``gpc_tile_regs``     Instruction store, handler table, con
 ------------
 
 In each cycle with a ready context, the pipeline issues one instruction from
-the context at the head of the scheduler's FIFO. A context that issues
-re-enters the FIFO four cycles later, so it can issue again five cycles after
-its last issue. The timeline of one instruction is given below in cycles
+the context at the head of the scheduler's FIFO. The exception is the cycle
+in which a register read of ``IMEM`` holds thread select, so that the read
+can use the fetch port in the next cycle (interface, section 7.4). A context
+that issues re-enters the FIFO four cycles later, so it can issue again five
+cycles after its last issue. The timeline of one instruction is given below in cycles
 after thread select.
 
 ===== ===== ========================================================
@@ -164,7 +166,7 @@ buffer, and keep the queue's one write port free for every accepted message:
 - Every queue write leaves from the update stage, at most one per cycle. It
   is the plain message in that stage, or the entry that its miss evicts, or
   else a drained entry.
-- The oldest entry that no stage has hit drains in a cycle with a free queue
+- The drain candidate of the next rule drains in a cycle with a free queue
   write, while the queue holds fewer than four messages.
 - The eviction victim is the oldest entry that the update stage does not
   hold, and the drain candidate is that same entry. It does not drain in a
@@ -190,7 +192,9 @@ one message per cycle. The queue has no bypass, so a message written in a
 cycle is not read in that cycle.
 
 The queue level (``QUEUE_LEVEL`` and the drain rule above) counts the messages
-written and not yet dispatched, the head buffer included.
+written and not yet dispatched, the head buffer included. A message counts
+from the cycle after the update stage writes it to the cycle in which it is
+dispatched, both included.
 
 The queue and the combining entries hold 272 messages. The tile counts the
 messages behind its receive register (update stage, combining entries and
