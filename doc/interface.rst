@@ -116,8 +116,10 @@ Reset             Minimum       Assertion alone
 ``fabric_rst_n``  16 ``clk``    Ring stops (buffers, credits, counters) and the link framing are
                                 reset. A link packet in progress is abandoned. Replies to tile
                                 accesses still outstanding are discarded, and ``net_in_ready``
-                                stays low until none is outstanding. Tiles keep running; flits
-                                that they send wait in their inject queues.
+                                stays low until none is outstanding. Read words not yet taken
+                                on ``net_out`` when the reset reaches the link are discarded,
+                                and ``net_out_valid`` then falls without a transfer. Tiles keep
+                                running; flits that they send wait in their inject queues.
 ``reg_rst_n``     8 ``reg_clk`` The register side of the register block is reset. An access in
                                 progress is abandoned; a write that had reached the core may
                                 still take effect. ``reg_ack`` is low.
@@ -210,8 +212,9 @@ by a refused ejection.
 
 ``net_in`` and ``net_out`` are valid/ready interfaces. A word is transferred in
 each cycle in which both valid and ready are 1. The sender holds valid and
-data until the transfer. ``net_in_ready`` and ``net_out_valid`` come from
-flops.
+data until the transfer, except that ``fabric_rst_n`` discards the read words
+not yet taken on ``net_out`` (section 3.2). ``net_in_ready`` and
+``net_out_valid`` come from flops.
 
 5.2 Packets
 -----------
@@ -319,9 +322,11 @@ Offset           Access Register
 0x080            RW     ``CONTROL``: bit 0 dispatch enable (0 after reset)
 0x081            RW1C   ``STATUS``: bit 0 error (sticky, W1C); bits 11:8 context, bits 21:16
                         word address of the first failing instruction (read only)
-0x082            WO     ``SNAPSHOT``: any write copies every counter to its snapshot register
+0x082            WO     ``SNAPSHOT``: any write copies every counter to its snapshot
+                        register, and a read returns 0 and copies nothing
 0x083            RO     ``QUEUE_LEVEL``: messages in the message queue
-0x0C0            RO     ``CYCLES`` snapshot
+0x0C0            RO     ``CYCLES`` snapshot: ``clk`` cycles from the first cycle out of core
+                        reset to the cycle before the ``SNAPSHOT`` write (section 6.3)
 0x0C1            RO     ``INSTRUCTIONS`` snapshot: instructions completed (``done`` counts; a
                         replayed ``send`` and an instruction that sets the error bit do not)
 0x0C2            RO     ``ACCEPTED`` snapshot: messages accepted from the ring or link
@@ -335,6 +340,10 @@ Offset           Access Register
                         held count in the interval that the last ``SNAPSHOT`` write ended,
                         bits 31:9 read 0 (section 6.3)
 ================ ====== ====================================================================
+
+Bits 11:8 and 21:16 of ``STATUS`` hold the first error since bit 0 was last
+cleared, and clearing bit 0 leaves them as they are. An error in the cycle of
+the clearing write sets bit 0 again and is recorded.
 
 Writing ``IMEM`` or ``HANDLER`` while dispatch is enabled is allowed; a
 handler that runs meanwhile may see either word.
@@ -431,7 +440,10 @@ dispatched, and link accesses to it wait.
 The tile executes RV32E (registers ``x0`` to ``x15``) without the
 multiply, atomic and compressed extensions, and three custom instructions.
 The program counter addresses the 64-word instruction store; addresses are in
-bytes, and bits 7:2 select the word. Jumps and branches wrap within the store.
+bytes, and bits 7:2 select the word. Jumps, branches and sequential fetch wrap
+within the store. Word 0 follows word 63, so JAL or JALR in word 63 writes 0
+to its link register. Bits 1:0 of a jump or branch target are ignored, and a
+target in which they are not zero is no error.
 
 ================ ===========================================================================
 Instruction      Function
@@ -453,7 +465,10 @@ Any other instruction, a register number above 15, a load address with bits
 1:0 not zero, and every store set the tile's error bit, record the context and
 word address in ``STATUS`` (first error only), and end the handler as
 ``done`` does. Loads and ``vst`` are R-type and I-type as written; ``send``,
-``vst`` and ``done`` use the R-type format with funct7 0.
+``vst`` and ``done`` use the R-type format with funct7 0. Register fields that
+an instruction does not use are ignored (``rd`` of ``send`` and ``vst``, and
+the register fields of ``done`` and FENCE), so a number above 15 there is no
+error.
 
 7.3 send
 --------

@@ -724,8 +724,8 @@ a reset clears them.
    * - Case
      - Response
      - Seen in
-   * - Unsupported instruction, register above 15, load address with bits
-       1:0 not zero, any store
+   * - Unsupported instruction, register above 15 in a field that the
+       instruction uses, load address with bits 1:0 not zero, any store
      - The error bit is set, the context and word address of the first
        error are recorded, and the handler ends as ``done`` does, freeing its
        context and vertex.
