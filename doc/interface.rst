@@ -82,7 +82,12 @@ tile boundary. Every tile input and output is registered inside the tile.
 3.1 Clocks
 ----------
 
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other. In functional mode ``clk``
+must run at least twice as fast as ``reg_clk``, so that a ``reg_rst_n`` of
+minimum length (section 3.2) outlasts a completion still crossing from the
+core side. With a slower ``clk`` the first access after such a reset can be
+acknowledged with the result of the access that the reset cut. The table
+below gives the frequencies in each mode.
 
 =========== ============ ============ ==========================================
 Clock       Functional   Shift        Drives

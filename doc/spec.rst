@@ -670,7 +670,8 @@ The clearing times have these reasons:
   still in reset and is discarded.
 - ``reg_rst_n`` clears 3 cycles, the depth of the synchronizer that brings
   the completion back from ``clk``, so a completion that was crossing has
-  arrived before the register side leaves reset.
+  arrived before the register side leaves reset. This holds while ``clk``
+  runs at least twice as fast as ``reg_clk`` (interface, section 3.1).
 
 The testbench applies each reset at exactly these lengths, alone and
 together, from a random start state.
