@@ -216,7 +216,9 @@ Reset               Minimum           Assertion alone
                                       of the register block. Programs, handler tables, context
                                       registers and SRAM contents are kept. The stops keep
                                       forwarding and drop flits for their tiles, and the link
-                                      holds its packet to resume it after the reset.
+                                      holds its packet to resume it after the reset. Register
+                                      accesses wait until the link accesses that the reset cut
+                                      have been answered again.
 ``fabric_rst_n``    16 ``clk``        Resets the ring stops and the link's framing. A link packet
                                       in progress is abandoned. The tiles keep running.
 ``reg_rst_n``       8 ``reg_clk``     Resets the register side of the register block. An access

@@ -538,6 +538,8 @@ Link access to an owned vertex         Waits until the owning handler ends; a ``
                                        the stream ends.
 Link write and a message for the same  The order is free: a handler dispatched before the write
 vertex                                 reaches the SRAM reads the old state.
+Link read, then a link write to the    The read returns the old state, across ``rst_n`` too.
+same vertex
 ``send`` with a full inject queue      The instruction is issued again on the context's next turn.
 Register write to ``IMEM`` and a       Either word may be fetched.
 handler fetching it

@@ -379,19 +379,25 @@ The packet framing is reset only by ``fabric_rst_n``, so a core reset never
 puts it out of step with the chip's network. The resets act as follows:
 
 - While ``rst_n`` is asserted, ``net_in_ready`` is low and the framing and the
-  packet in progress are held. The accesses that had no reply are issued
-  again after the reset, in their order, and the packet then completes as if
-  it had not been cut. A write may reach the SRAM twice with the same data.
-  A counter loaded with the held accesses during the reset counts their
-  replies down, and the register block starts no access while it is not
-  zero (section 5.3). A ``fabric_rst_n`` that abandons them leaves it at
-  the replies still in flight.
-- ``fabric_rst_n`` resets the framing. The outstanding tile accesses are
+  packet in progress are held. The accesses in the replay buffer, which
+  holds each access until its reply, are issued again after the reset, in
+  their order, and the packet then completes as if it had not been cut. A
+  write may reach the SRAM twice with the same data. The replay count,
+  loaded with the buffer's accesses during the reset, counts their replies
+  down, and the register block starts no access while it is not zero
+  (section 5.3).
+- A write is not issued while an earlier read of its vertex is unanswered.
+  Otherwise a read cut by ``rst_n`` after a later write had landed would be
+  issued again and return the written state.
+- ``fabric_rst_n`` resets the framing and empties the replay buffer, so no
+  abandoned access is issued again. The outstanding tile accesses are
   counted by a counter that only ``rst_n`` resets. Their replies are discarded
   as they arrive, and ``net_in_ready`` stays low until the count is zero, so
   a reply to a read from before the reset never answers a new read.
 
-The handshake with each tile's ``lk`` port is given in section 4.2.
+The handshake with each tile's ``lk`` port is given in section 4.2. A tile
+answers an access with ``lk_rvalid`` four cycles after its grant, and the
+link counts the reply in the next cycle.
 
 3.4 Register block
 ------------------
@@ -623,12 +629,14 @@ keeps. What the ports show is given in the interface, section 3.2.
        contexts, ownership, inject queue, ``CONTROL``, ``STATUS``, counters),
        the core side of the register block, the cluster registers other than
        the counters, the link's count of outstanding accesses, and the stops'
-       inject buffers
+       inject buffers. It loads the link's replay count from the replay
+       buffer.
      - Instruction store, handler table, context registers, SRAM contents,
-       the rest of the ring stops, link framing
+       the rest of the ring stops, link framing, the link's replay buffer
    * - ``fabric_rst_n``
      - Ring stops (buffers, credits, fairness and counters), link framing,
-       cluster counters
+       the link's replay buffer and output words, cluster counters. It cuts
+       the replay count to the replies still in flight.
      - Tiles, the link's count of outstanding accesses
    * - ``reg_rst_n``
      - Register side of the register block

@@ -21,7 +21,32 @@
    logic              ack;
    logic              ack_read;
  
-@@ -394,6 +399,38 @@
+@@ -331,8 +336,23 @@
+     ready_q <= lk_ready;
+   end
+ 
++  // A write waits while an earlier read of its vertex is unanswered, so that
++  // a read issued again after a core reset never sees a later write.
++  logic [1:0]              issued_span;
++  logic [REPLAY_DEPTH-1:0] read_ahead;
++
++  assign issued_span = replay_issue - replay_head;
++
++  for (genvar i = 0; i < REPLAY_DEPTH; i++) begin : g_read_ahead
++    logic [1:0] offset;
++
++    assign offset        = 2'(i) - replay_head;
++    assign read_ahead[i] = (offset < issued_span) & ~replay_write[i] &
++                           (replay_vertex[i] == replay_vertex[replay_issue]);
++  end
++
+   assign issue = core_ok & tiles_ready & rst_n & (replay_unissued != '0) &
+-                 ready_q[replay_tile];
++                 ready_q[replay_tile] & ~(replay_write[replay_issue] & (|read_ahead));
+ 
+   always_ff @(posedge clk) begin
+     lk_valid_q <= {8{issue}} & (8'(1) << replay_tile);
+@@ -394,6 +414,38 @@
    end
  
    // ===========================================================================
