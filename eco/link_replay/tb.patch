@@ -221,12 +221,3 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
        // a read burst cut while its data leaves
        for (int k = 0; k < 4; k++) begin
          longint out_before;
-@@ -3114,7 +3311,7 @@
-         text         = "";
-         before_count = 0;
-         foreach (in_earlier[t]) begin
--          text = {text, in_earlier[t] ? " before" : " after"};
-+          text = {text, in_earlier[t] ? " old_reads" : " after"};
-           before_count += int'(in_earlier[t]);
-         end
-         note($sformatf("E4 round %0d: the adds to tiles 0 to 3 fell%s the write", round, text));
