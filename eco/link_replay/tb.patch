@@ -13,7 +13,15 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
    // Peak routes: 104 lanes of 12 states, one state a tile and hop, on
    // vertices that no other part of the workload run uses
    localparam int ROUTE_LENGTH  = 12;
-@@ -2792,7 +2797,197 @@
+@@ -636,6 +641,7 @@
+     task capture_vertices(int tile, int first, int count, output logic [63:0] states [$]);
+       wait_link_idle();
+       u_link.captured.delete();
++      u_link.captured_at.delete();
+       u_link.push(link_header(LINK_READ, tile, first, count));
+       for (int i = 0; i < count; i++) begin
+         u_link.expect_word('x, 1);
+@@ -2792,7 +2798,343 @@
      endtask
  
      // =========================================================================
@@ -207,17 +215,188 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +    endtask
 +
 +    // =========================================================================
++    // Link read burst and a write burst of the same vertices, with rst_n from
++    // before the read reaches the tile to after the write's replies
++    // =========================================================================
++
++    // One case: a read of two vertices and a write of new states to both are
++    // offered back to back, rst_n is asserted lead cycles after the read
++    // header is offered, and a SNAPSHOT write to the tile is requested two
++    // cycles before rst_n. The reads must return the old states and the
++    // vertices must end with the new ones. A quiet case sends no packets.
++    //
++    // The SNAPSHOT write is held after the reset until the link accesses that
++    // the reset cut are answered again, so a CYCLES snapshot above the quiet
++    // case's shows a cut access. Accesses are issued and answered in order,
++    // so if a read was also answered after the reset, its own reply was cut.
++    // A gap of more than the reset between the two read words shows the
++    // second read cut after the link had counted the first.
++    task read_write_case(int tile, int first, int lead, int index, bit quiet, output longint waited,
++                         output int late_reads, output bit split);
++      logic [63:0] old_words [$];
++      logic [63:0] new_words [$];
++      logic [63:0] states [$];
++      longint      start, header_at, asserted_at, released_at, taken;
++      real         request_at;
++      string       when;
++
++      for (int i = 0; i < 2; i++) begin
++        old_words.push_back({32'(index), 32'h0a0a_0000 + 32'(16 * index + i)});
++        new_words.push_back({~32'(index), 32'h5b5b_0000 + 32'(16 * index + i)});
++      end
++      if (!quiet) begin
++        link_write(tile, first, old_words);
++        wait_link_idle();
++      end
++      u_link.captured.delete();
++      u_link.captured_at.delete();
++      taken       = u_link.words_in;
++      header_at   = 0;
++      released_at = 0;
++
++      // packets and pin edges
++      @(negedge reg_clk);
++      request_at = $realtime + 2 * reg_period_ns;
++      fork
++        begin
++          // the agent raises the request at the next falling edge
++          #(reg_period_ns + 0.1);
++          snapshot(tile);
++        end
++        begin
++          #(request_at + (2 - (lead > 0 ? lead : 0)) * period_ns - $realtime);
++          @(negedge clk);
++          #(period_ns * 0.2);
++          start = u_link.cycle;
++          fork
++            if (!quiet) begin
++              if (lead < 0) #(-lead * period_ns);
++              u_link.push(link_header(LINK_READ, tile, first, 2));
++              u_link.push(link_header(LINK_WRITE, tile, first, 2));
++              foreach (new_words[i]) u_link.push(new_words[i]);
++              for (int i = 0; i < 2; i++) u_link.expect_word('x, 1);
++            end
++            begin
++              if (lead > 0) #(lead * period_ns);
++              if (reg_req !== 1'b1) fail("read then write: bench fault, no register request at rst_n");
++              asserted_at = u_link.cycle;
++              assert_core();
++              #(16 * period_ns);
++              release_core();
++              released_at = u_link.cycle;
++            end
++            if (!quiet) begin
++              while (u_link.words_in == taken && u_link.cycle - start < 100) cycles(1);
++              header_at = u_link.last_in_cycle;
++            end
++          join
++        end
++      join
++      while (!u_link.idle() && u_link.cycle - start < 400) cycles(1);
++      read_tile(tile, TILE_CYCLES, waited);
++      late_reads = 0;
++      split      = 0;
++      if (quiet) return;
++      when = $sformatf("read then write, tile %0d vertices %0d and %0d, rst_n %0d cycles after the read header", tile,
++                       first, (first + 1) % 512, asserted_at - header_at);
++
++      // old states out, new states in
++      if (u_link.captured.size() != 2) begin
++        fail($sformatf("%s: %0d of 2 read words left net_out", when, u_link.captured.size()));
++        u_link.abandon();
++        return;
++      end
++      foreach (old_words[i]) begin
++        if (u_link.captured[i] !== old_words[i])
++          fail($sformatf("%s: the read of vertex %0d returned %016h, the old state is %016h", when,
++                         (first + i) % 512, u_link.captured[i], old_words[i]));
++        if (u_link.captured_at[i] > released_at) late_reads++;
++      end
++      split = u_link.captured_at[1] - u_link.captured_at[0] > 16;
++      capture_vertices(tile, first, 2, states);
++      foreach (new_words[i]) begin
++        if (states.size() != 2 || states[i] !== new_words[i])
++          fail($sformatf("%s: vertex %0d ends %016h, written %016h", when, (first + i) % 512,
++                         states.size() == 2 ? states[i] : 64'bx, new_words[i]));
++        model.tiles[tile].link_write((first + i) % 512, new_words[i]);
++      end
++      note($sformatf("%s: %0d reads answered after the reset, SNAPSHOT at %0d cycles", when, late_reads, waited));
++    endtask
++
++    // rst_n from 5 cycles before the read header to 16 after it, on two
++    // tiles with the first vertex even on one and odd on the other
++    task read_write_checks();
++      int     tiles [2];
++      int     firsts [2];
++      int     cases, cut, cut_second, none_issued, all_answered, late_reads;
++      longint quiet_cycles, waited;
++      bit     split;
++
++      tiles        = '{3, 4};
++      firsts       = '{290, 333};
++      cases        = 0;
++      cut          = 0;
++      cut_second   = 0;
++      none_issued  = 0;
++      all_answered = 0;
++      foreach (tiles[c]) begin
++        read_write_case(tiles[c], firsts[c], 0, 0, 1, quiet_cycles, late_reads, split);
++        for (int lead = -3; lead <= 18; lead++) begin
++          read_write_case(tiles[c], firsts[c], lead, cases, 0, waited, late_reads, split);
++          cases++;
++          if ((late_reads > 0 && waited > quiet_cycles) || split) cut++;
++          if (split) cut_second++;
++          if (late_reads == 2 && waited == quiet_cycles) none_issued++;
++          if (late_reads == 0 && waited == quiet_cycles) all_answered++;
++        end
++      end
++      $display({$sformatf("READ_WRITE %0d cases: %0d with a read's reply cut, %0d of them after the first read ", cases,
++                          cut, cut_second),
++                $sformatf("was counted, %0d with rst_n before any access and %0d after every reply", none_issued,
++                          all_answered)});
++      if (cut == 0)
++        fail("read then write: no case showed a read's reply cut by the reset");
++      if (none_issued == 0 || all_answered == 0)
++        fail("read then write: the cases did not reach from before the reads to after the writes");
++    endtask
++
++    // =========================================================================
 +    // Run reset_link: rst_n at each word of each link packet (L4), and write
 +    // bursts cut against messages for their vertex
      // =========================================================================
  
      task test_reset_link();
-@@ -2846,6 +3041,8 @@
+@@ -2846,6 +3188,9 @@
          end
        end
  
 +      replay_checks();
++      read_write_checks();
 +
        // a read burst cut while its data leaves
        for (int k = 0; k < 4; k++) begin
          longint out_before;
+diff -ruN a/tb/gpc_link_agent.sv b/tb/gpc_link_agent.sv
+--- a/tb/gpc_link_agent.sv
++++ b/tb/gpc_link_agent.sv
+@@ -41,6 +41,7 @@
+   longint         last_in_cycle = 0;
+   expected_word_t expected [$];
+   logic [63:0]    captured [$];
++  longint         captured_at [$];
+   longint         words_out     = 0;
+   bit             stalled       = 0;
+   logic [63:0]    stalled_data  = '0;
+@@ -117,8 +118,10 @@
+           end else begin
+             expected_word_t entry;
+             entry = expected.pop_front();
+-            if (entry.capture) captured.push_back(net_out_data);
+-            else if (net_out_data !== entry.data)
++            if (entry.capture) begin
++              captured.push_back(net_out_data);
++              captured_at.push_back(cycle);
++            end else if (net_out_data !== entry.data)
+               fail($sformatf("read data %016h, expected %016h", net_out_data, entry.data));
+           end
+         end else begin
