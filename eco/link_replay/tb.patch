@@ -21,7 +21,7 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
        u_link.push(link_header(LINK_READ, tile, first, count));
        for (int i = 0; i < count; i++) begin
          u_link.expect_word('x, 1);
-@@ -2792,7 +2798,343 @@
+@@ -2792,7 +2798,402 @@
      endtask
  
      // =========================================================================
@@ -35,14 +35,21 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +    // burst's last vertex are sent from eight cycles into the reset. The
 +    // handlers' reads and the final state must fit one place of the write
 +    // among the handlers.
++    //
++    // With early messages, dispatch is enabled before the burst and messages
++    // 101 on for the vertex are sent ahead of it, either handled before the
++    // burst starts or, with overlap, still queued when its write reaches the
++    // tile. Their handlers must come first and read the old state, and every
++    // handler after the reset must see the write. Queued ones may be lost.
 +    task replay_case(int tile, int first, int gap, logic [31:0] old_value, logic [31:0] new_value,
 +                     ref longint dropped_before, output int issued, output int handled, output int old_reads,
-+                     output bit enabled, output bit fits);
++                     output bit enabled, output bit fits, input int early = 0, input bit overlap = 0);
 +      logic [31:0] pointer;
 +      logic [31:0] expected;
 +      logic [63:0] states [$];
 +      gpc_flit_t   exits [$];
 +      gpc_flit_t   reads [$];
++      gpc_flit_t   early_reads [$];
 +      int          vertex;
 +      int          distance;
 +      int          held;
@@ -57,6 +64,19 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +      // old state, answered long before the burst
 +      u_link.push(link_header(LINK_WRITE, tile, first, 4));
 +      for (int i = 0; i < 4; i++) u_link.push({pointer, old_value + 32'(i) - 3});
++
++      // handlers before the reset, on the old state
++      if (early > 0) begin
++        capture_vertices(tile, vertex, 1, states);
++        if (states.size() != 1 || states[0] !== {pointer, old_value})
++          fail($sformatf("replay tile %0d vertex %0d: the old state did not land before the early messages", tile,
++                         vertex));
++        set_dispatch(tile, 1);
++        for (int m = 101; m < 101 + early; m++)
++          u_ring.send(message(tile, H_TRACE, OP_PLAIN, vertex, 32'(m), bench_arg(m)));
++        start = cycle;
++        if (!overlap) while (u_ring.exits.size() < early && cycle - start < 1000) cycles(1);
++      end
 +
 +      // pin edges
 +      @(negedge reg_clk);
@@ -100,7 +120,8 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +
 +      // handlers, from the write performed again or else from a new one
 +      while (!u_ring.idle(64)) cycles(1);
-+      enabled = u_ring.exits.size() > 0;
++      enabled = 0;
++      foreach (u_ring.exits[i]) if (u_ring.exits[i].vertex <= 24) enabled = 1;
 +      if (!enabled) begin
 +        set_dispatch(tile, 1);
 +        while (!u_ring.idle(64)) cycles(1);
@@ -112,9 +133,21 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +      // handler reads in dispatch order
 +      exits = u_ring.exits;
 +      u_ring.exits.delete();
-+      foreach (exits[i]) if (exits[i].arg == global_vertex(cluster_id, tile, vertex)) reads.push_back(exits[i]);
++      foreach (exits[i]) if (exits[i].arg == global_vertex(cluster_id, tile, vertex)) begin
++        if (exits[i].vertex <= 24) reads.push_back(exits[i]);
++        else if (reads.size() == 0) early_reads.push_back(exits[i]);
++        else fail($sformatf("%s: handler for early message %0d ran after the reset", when, exits[i].vertex));
++      end
 +      handled = reads.size();
-+      model.stop_injected[tile] += handled;
++      model.stop_injected[tile] += handled + early_reads.size();
++
++      // early messages in arrival order, all of them unless they met the burst
++      foreach (early_reads[i])
++        if (early_reads[i].vertex != 9'(101 + i))
++          fail($sformatf("%s: early handler %0d ran for message %0d, expected %0d", when, i + 1,
++                         early_reads[i].vertex, 101 + i));
++      if (early > 0 && (early_reads.size() == 0 || (!overlap && early_reads.size() != early)))
++        fail($sformatf("%s: %0d of %0d early messages handled before the reset", when, early_reads.size(), early));
 +
 +      // every message that the stop did not drop is handled, in arrival order
 +      if (dropped == 0 || dropped == 24)
@@ -134,14 +167,20 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +                       handled));
 +
 +      // handlers on the old state, then the write, then the rest on it
-+      expected  = old_value;
++      expected = old_value;
++      foreach (early_reads[i]) begin
++        if (early_reads[i].value != expected)
++          fail($sformatf("%s: early handler %0d read %08h, expected %08h", when, i + 1, early_reads[i].value,
++                         expected));
++        expected += 32'(early_reads[i].vertex);
++      end
 +      old_reads = 0;
 +      while (old_reads < handled && reads[old_reads].value == expected) begin
 +        expected += 32'(reads[old_reads].vertex);
 +        old_reads++;
 +      end
 +      expected = new_value;
-+      fits     = 1;
++      fits     = early == 0 || old_reads == 0;
 +      for (int i = old_reads; i < handled; i++) begin
 +        if (reads[i].value != expected) fits = 0;
 +        expected += 32'(reads[i].vertex);
@@ -153,10 +192,11 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +        if (states[3] !== {pointer, expected}) fits = 0;
 +        if (!fits) begin
 +          seen = "";
++          foreach (early_reads[i]) seen = {seen, $sformatf(" %08h", early_reads[i].value)};
 +          foreach (reads[i]) seen = {seen, $sformatf(" %08h", reads[i].value)};
 +          fail({$sformatf("%s: handlers read%s and the vertex ends %016h, ", when, seen, states[3]),
 +                $sformatf("which fits no order of the write of %08h over %08h and the %0d handlers", new_value,
-+                          old_value, handled)});
++                          old_value, handled + early_reads.size())});
 +        end
 +        for (int i = 0; i < 3; i++)
 +          if (states[i] !== {pointer, new_value + 32'(i) - 3})
@@ -164,13 +204,18 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +                           {pointer, new_value + 32'(i) - 3}));
 +        for (int i = 0; i < 4; i++) model.tiles[tile].state[(first + i) % 512] = states[i];
 +      end
++      if (early > 0)
++        when = {when, $sformatf(", %0d of %0d early messages handled before it", early_reads.size(), early)};
++      handled   += early_reads.size();
++      old_reads += early_reads.size();
 +      note($sformatf("%s: %0d dropped, %0d handled, %0d writes to the bank issued after the reset, %s, dispatch %s",
 +                     when, dropped, handled, issued,
 +                     fits ? $sformatf("%0d handlers before the write", old_reads) : "no order",
 +                     enabled ? "enabled by the write performed again" : "enabled after it"));
 +    endtask
 +
-+    // the defect case on tile 6 over six distances, and two more tiles over three
++    // the defect case on tile 6 over six distances, two more tiles over three,
++    // and two cases on tile 6 with handlers before the reset
 +    task replay_checks();
 +      logic [31:0] words [$];
 +      longint      dropped_before;
@@ -205,6 +250,19 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +          if (!fits) broken++;
 +        end
 +      end
++
++      // handlers on both sides of the write: early messages done before the
++      // burst, and early messages still queued when its write arrives
++      read_cluster(stop_address(6, REG_STOP_DROPPED), dropped_before);
++      for (int overlap = 0; overlap < 2; overlap++) begin
++        replay_case(6, 314, 0, 32'h0000_2b48, 32'h1aac_ffb1, dropped_before, issued, handled, old_reads, enabled, fits,
++                    3 + overlap, overlap);
++        cases++;
++        if (issued > 0) reissued++;
++        if (old_reads > 0 && old_reads < handled) split++;
++        if (enabled) again++;
++        if (!fits) broken++;
++      end
 +      u_ring.record_exits = 0;
 +      $display({$sformatf("REPLAY %0d cases: %0d with writes issued after the reset, ", cases, reissued),
 +                $sformatf("%0d with handlers on both sides of the write, ", split),
@@ -212,6 +270,7 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +      if (reissued == 0) fail("replay: no case had a write issued after the core reset");
 +      if (reissued == cases)
 +        fail("replay: every case had a write issued after the core reset, so no burst was answered before it");
++      if (split < 2) fail($sformatf("replay: %0d cases with handlers on both sides of the write, expected 2", split));
 +    endtask
 +
 +    // =========================================================================
@@ -366,7 +425,7 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
      // =========================================================================
  
      task test_reset_link();
-@@ -2846,6 +3188,9 @@
+@@ -2846,6 +3247,9 @@
          end
        end
  
