@@ -714,8 +714,10 @@ grant, before its reply is counted, and the tile enters reset two cycles
 after the link. A handler dispatched after the grant reaches EX with a
 ``vst`` no earlier than seven cycles after its dispatch (sections 2.2 and
 2.6), so none can write over the first copy before the reset stops it. The
-wait adds at most about 16 cycles to the first register access after the
-reset. After
+replay count reaches zero 14 to 16 cycles after the top leaves reset in the
+testbench's ``reset_link`` run, which cuts each word of each packet, so the
+first register access after the reset starts about 12 cycles later than it
+would without held accesses. After
 ``reg_rst_n`` alone, the register side starts no access until the
 synchronized completion is low.
 

@@ -31,11 +31,17 @@ $(REPLAY_SRC)/.patched: $(REPLAY_ROOT)/src.sum
 # ------------------------------------------------------------------------------
 # Cluster over the ECO tile
 # ------------------------------------------------------------------------------
+# Synthesis, placement, the tree and repair read release 1.0's tile timing
+# views. The ECO tile has the same abstract and its flops' mean insertion lies
+# within 0.2 ps of release 1.0's, but its latest flop, behind the ECO's own
+# clock gate, comes 19 ps later. With that view the tree builder placed its
+# root 215 um from the clock pin and left the top's flops 127 ps and the tile
+# pins 136 ps apart (run C27). The GDS merge and the cluster's views take the
+# ECO tile's layout, netlist and typical view, and sign-off and the project
+# checks time the ECO tile itself.
 REPLAY_CLUSTER_DIR := $(REPLAY_ROOT)/cluster
-REPLAY_TILE_VIEWS   = TILE_VIEW_LEF=$(ECO_TILE_VIEWS)/$(TILE_TOP).lef TILE_VIEW_V=$(ECO_TILE_VIEWS)/$(TILE_TOP).v \
-                      TILE_VIEW_SS=$(ECO_TILE_VIEWS)/$(TILE_TOP)_SS.lib TILE_VIEW_TT=$(ECO_TILE_VIEWS)/$(TILE_TOP)_TT.lib \
-                      TILE_VIEW_FF=$(ECO_TILE_VIEWS)/$(TILE_TOP)_FF.lib TILE_VIEW_GDS=$(ECO_TILE_VIEWS)/$(TILE_TOP).gds \
-                      TILE_VIEW_CLOCK=$(ECO_TILE_VIEWS)/$(TILE_TOP)_clock.txt
+REPLAY_TILE_VIEWS   = TILE_VIEW_V=$(ECO_TILE_VIEWS)/$(TILE_TOP).v TILE_VIEW_TT=$(ECO_TILE_VIEWS)/$(TILE_TOP)_TT.lib \
+                      TILE_VIEW_GDS=$(ECO_TILE_VIEWS)/$(TILE_TOP).gds
 REPLAY_CLUSTER_VARS = $(REPLAY_TILE_VIEWS) CLUSTER_DIR=$(REPLAY_CLUSTER_DIR) \
                       CLUSTER_RTL="$(addprefix $(REPLAY_SRC)/,$(CLUSTER_RTL))"
 REPLAY_CLUSTER_STAGES := synth floorplan place cts route eco final views check
