@@ -12,7 +12,9 @@ sign-off configuration and its records after the layouts first signed off
 found P1 to P3. The release 1.1 change of section 13, first planned as a
 writable ``QUEUE_PEAK`` that tracked ``QUEUE_LEVEL``, was read by a reviewer
 who had no part in it, who found E1 to E4. The 1200 MHz grade of section 14
-was read the same way, with findings G1 to G5. Every finding is listed
+was read the same way, with findings G1 to G5. A defect found in release
+1.1, C1, changed the replay rule of section 5.3, and that change was read by a
+reviewer who had no part in it, who found C2 to C5. Every finding is listed
 below with its fix, or the reason for none, and the test or run that covers
 it. Sections refer to *Nisswa-GPC
 cluster: specification*, and those marked as the interface's to *Nisswa-GPC
@@ -333,3 +335,46 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
        the released layouts, whose sign-off is ``make signoff``'s. CI is
        timed from a clean clone before the grade joins it.
      - CI time record
+   * - C1
+     - A link write burst cut by ``rst_n`` (its replies lost) is issued
+       again after the reset, while a ``CONTROL`` write up across the reset
+       enables dispatch. Handlers for a written vertex, dispatched from the
+       first cycle in which the stop ejects, read the first copy of the write
+       and build on it; the repeated write then waits behind every handler
+       for the vertex and lands last, wiping all of their updates.
+     - High
+     - The link counts the accesses held at the reset down as their replies
+       return, and the register block starts no access while any is left.
+       Dispatch needs a ``CONTROL`` write after ``rst_n``, so no handler reads
+       a vertex before its repeated write lands (sections 3.3 and 5.3).
+     - ``reset_link`` replay cases (fail on release 1.1); run C28
+   * - C2
+     - A read of a vertex and then a write of it are both outstanding when
+       ``rst_n`` cuts the read's reply after the write has landed. The read
+       is issued again and returns the written state.
+     - High
+     - A write is not issued while an earlier read of its vertex is
+       unanswered (section 3.3; interface, section 8).
+     - ``reset_link`` read-then-write cases (fail on release 1.1)
+   * - C3
+     - ``fabric_rst_n`` abandons a packet whose read waits on an owned
+       vertex, and ``rst_n`` follows. The plan did not say whether the
+       abandoned access is issued again after the core reset.
+     - Medium
+     - None in the design: the fabric reset empties the replay buffer. The
+       specification now says so (sections 3.3 and 5.1).
+     - ``reset_all`` and ``reset_random``
+   * - C4
+     - Section 5.1 named one count of outstanding accesses, while section 3.3
+       described a second, so the wait after ``rst_n`` could read as lasting
+       until all link traffic ended.
+     - Medium
+     - The replay buffer and the replay count are named, with what each
+       reset does to them (section 5.1).
+     - Document change
+   * - C5
+     - The integration notes' reset table did not give the register port's
+       wait after ``rst_n``.
+     - Low
+     - Added to the ``rst_n`` row of the integration notes.
+     - Document change

@@ -703,7 +703,9 @@ Until then no port accepts a transfer:
 
 An access offered in the first cycle after a release waits and completes
 normally. A register access cut by ``rst_n`` is performed again after it,
-because the core side finds the synchronized request still high.
+because the core side finds the synchronized request still high. After
+``reg_rst_n`` alone, the register side starts no access until the
+synchronized completion is low.
 
 After ``rst_n`` the register block also waits until the link's accesses that
 the reset cut have been answered again. Dispatch stays off until a
@@ -714,12 +716,10 @@ grant, before its reply is counted, and the tile enters reset two cycles
 after the link. A handler dispatched after the grant reaches EX with a
 ``vst`` no earlier than seven cycles after its dispatch (sections 2.2 and
 2.6), so none can write over the first copy before the reset stops it. The
-replay count reaches zero 14 to 16 cycles after the top leaves reset in the
-testbench's ``reset_link`` run, which cuts each word of each packet, so the
-first register access after the reset starts about 12 cycles later than it
-would without held accesses. After
-``reg_rst_n`` alone, the register side starts no access until the
-synchronized completion is low.
+replay count reaches zero 13 to 23 cycles after the top leaves reset in the
+testbench's ``reset_link`` run, the longest where a repeated read holds a
+write back, so the first register access after the reset starts up to about
+20 cycles later than it would without held accesses.
 
 6 Errors
 ========
