@@ -79,11 +79,9 @@ signoff-layout-cluster: ci-flow
 # the release 1.1 ECO: its bench on the patched sources, and its layouts
 CI_ECO_BENCH_CHECKS ?= lock,design,bench
 
-.PHONY: signoff-bench-eco eco-ci-cluster
+.PHONY: signoff-bench-eco
 signoff-bench-eco: eco-src eco-designs
 	$(SIGNOFF) run signoff/gpc_tile_held_peak.toml --only $(CI_ECO_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_eco_bench
-
-eco-ci-cluster: eco-tile-views eco-abstract eco-cluster
 
 # ------------------------------------------------------------------------------
 # CI, the README's test command
@@ -102,12 +100,14 @@ CI_SELFTEST := checks-selftest formal-clock-request formal-clock-request-selftes
                formal-ready-queue formal-ready-queue-selftest formal-clock-request-eco \
                formal-held-peak formal-held-peak-selftest formal-combine-terms \
                formal-combine-terms-selftest formal-rx-request
-CI_ECO      := eco-tile-final eco-tile-equiv eco-ci-cluster signoff-bench-eco
+CI_ECO      := eco-tile-final eco-tile-equiv eco-tile-views signoff-bench-eco
+CI_REPLAY   := replay-designs replay-cluster-place replay-cluster-final signoff-layout-cluster-replay \
+               signoff-early-cluster-replay replay-cluster-equiv signoff-bench-replay
 CI_GRADE    := g1200-designs g1200-tile-place g1200-tile-final g1200-tile-views g1200-cluster-place \
                g1200-cluster-final signoff-layout-tile-1200 signoff-layout-cluster-1200 \
                signoff-early-tile-1200 signoff-early-cluster-1200 signoff-bench-1200 g1200-tile-equiv \
                g1200-cluster-equiv released-layouts g1200-bench-phases-selftest g1200-checks-selftest
-CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST) $(CI_ECO) $(CI_GRADE)
+CI_PARTS    := $(CI_FLOW) $(CI_TILE) $(CI_CLUSTER) $(CI_BENCH) $(CI_SELFTEST) $(CI_ECO) $(CI_REPLAY) $(CI_GRADE)
 
 # parts that build each part's inputs
 ci_needs_tile-final             := tile-place
@@ -126,7 +126,17 @@ ci_needs_cluster-check          := cluster-final
 ci_needs_signoff-early-cluster  := cluster-final
 ci_needs_eco-tile-final          := tile-final
 ci_needs_eco-tile-equiv          := eco-tile-final
-ci_needs_eco-ci-cluster          := eco-tile-final cluster-final
+ci_needs_eco-tile-views           := eco-tile-final
+
+# The top with ordered link replays reads the base tile's timing views and the
+# ECO tile's layout. Its early check waits for its last stage, as the base
+# one does, so that two makes never run one stage.
+ci_needs_replay-cluster-place          := replay-designs tile-views eco-tile-views
+ci_needs_replay-cluster-final          := replay-cluster-place
+ci_needs_signoff-layout-cluster-replay := replay-cluster-final
+ci_needs_signoff-early-cluster-replay  := replay-cluster-final
+ci_needs_replay-cluster-equiv          := replay-cluster-final
+ci_needs_signoff-bench-replay          := replay-designs
 
 # The grade's parts share its patched sources and design descriptions, which
 # its first part writes. Its early cluster check waits for the cluster's last
@@ -158,6 +168,8 @@ ci_after_cluster-check                 := cluster-equiv-selftest
 ci_after_signoff-early-cluster         := cluster-check
 ci_after_signoff-bench-cluster         := signoff-bench-tile
 ci_after_signoff-bench-eco             := formal-rx-request
+ci_after_signoff-bench-replay          := signoff-bench-eco
+ci_after_replay-cluster-equiv          := signoff-early-cluster-replay
 ci_after_formal-clock-request          := checks-selftest
 ci_after_formal-clock-request-selftest := formal-clock-request
 ci_after_formal-ready-queue             := formal-clock-request-selftest
@@ -234,11 +246,12 @@ signoff:
 	@status=0; rm -rf $(SIGNOFF_CHECKS_LOG); mkdir -p $(SIGNOFF_CHECKS_LOG); \
 	( $(MAKE) --no-print-directory $(GRADE_LAYOUTS) > $(SIGNOFF_CHECKS_LOG)/grade_layouts.log 2>&1; \
 	  echo $$? > $(SIGNOFF_CHECKS_LOG)/grade_layouts.status ) & grade=$$!; \
-	$(MAKE) --no-print-directory tile-final tile-views cluster-final cluster-views eco eco-views || status=1; \
+	$(MAKE) --no-print-directory tile-final tile-views cluster-final cluster-views eco-tile-final eco-tile-views \
+	  eco-abstract eco-designs replay replay-cluster-views || status=1; \
 	( nice -n 10 $(MAKE) --no-print-directory checks > $(SIGNOFF_CHECKS_LOG)/release_1.0.log 2>&1; \
 	  echo $$? > $(SIGNOFF_CHECKS_LOG)/release_1.0.status; \
-	  nice -n 10 $(MAKE) --no-print-directory eco-checks > $(SIGNOFF_CHECKS_LOG)/release_1.1.log 2>&1; \
-	  echo $$? > $(SIGNOFF_CHECKS_LOG)/release_1.1.status; \
+	  nice -n 10 $(MAKE) --no-print-directory replay-checks > $(SIGNOFF_CHECKS_LOG)/link_replay.log 2>&1; \
+	  echo $$? > $(SIGNOFF_CHECKS_LOG)/link_replay.status; \
 	  while [ ! -f $(SIGNOFF_CHECKS_LOG)/grade_layouts.status ]; do sleep 30; done; \
 	  nice -n 10 $(MAKE) --no-print-directory $(GRADE)-checks > $(SIGNOFF_CHECKS_LOG)/release_1.2.log 2>&1; \
 	  echo $$? > $(SIGNOFF_CHECKS_LOG)/release_1.2.status ) & checks=$$!; \
@@ -247,9 +260,9 @@ signoff:
 	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster/ir > $(SIGNOFF_OUT)/gpc_cluster_drop_map.txt \
 	  && cat $(SIGNOFF_OUT)/gpc_cluster_drop_map.txt || status=1; \
 	$(SIGNOFF) run signoff/gpc_tile_held_peak.toml || status=1; \
-	$(SIGNOFF) run signoff/gpc_cluster_held_peak.toml || status=1; \
-	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster_held_peak/ir > $(SIGNOFF_OUT)/gpc_cluster_held_peak_drop_map.txt \
-	  && cat $(SIGNOFF_OUT)/gpc_cluster_held_peak_drop_map.txt || status=1; \
+	$(SIGNOFF) run signoff/gpc_cluster_$(REPLAY).toml || status=1; \
+	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster_$(REPLAY)/ir > $(SIGNOFF_OUT)/gpc_cluster_$(REPLAY)_drop_map.txt \
+	  && cat $(SIGNOFF_OUT)/gpc_cluster_$(REPLAY)_drop_map.txt || status=1; \
 	wait $$grade; \
 	echo "layouts of the 1200 MHz grade:"; cat $(SIGNOFF_CHECKS_LOG)/grade_layouts.log; \
 	test "$$(cat $(SIGNOFF_CHECKS_LOG)/grade_layouts.status 2>/dev/null)" = 0 || status=1; \
@@ -258,9 +271,9 @@ signoff:
 	python3 flow/checks/drop_map.py $(SIGNOFF_OUT)/gpc_cluster_1200/ir > $(SIGNOFF_OUT)/gpc_cluster_1200_drop_map.txt \
 	  && cat $(SIGNOFF_OUT)/gpc_cluster_1200_drop_map.txt || status=1; \
 	wait $$checks; \
-	for release in 1.0 1.1 1.2; do \
-	  echo "project checks of release $$release:"; \
-	  cat $(SIGNOFF_CHECKS_LOG)/release_$$release.log; \
-	  test "$$(cat $(SIGNOFF_CHECKS_LOG)/release_$$release.status 2>/dev/null)" = 0 || status=1; \
+	for layouts in release_1.0 link_replay release_1.2; do \
+	  echo "project checks of $$layouts:"; \
+	  cat $(SIGNOFF_CHECKS_LOG)/$$layouts.log; \
+	  test "$$(cat $(SIGNOFF_CHECKS_LOG)/$$layouts.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	exit $$status
