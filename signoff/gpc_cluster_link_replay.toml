@@ -188,3 +188,16 @@ macro_mw.fakeregfile_128x64 = 3.0
 [[rebuilt]]
 committed = "signoff/gpc_cluster.bumps.toml"
 built     = "build/eco/link_replay/cluster/bumps.toml"
+
+# ------------------------------------------------------------------------------
+# Planted faults of the replay order
+# ------------------------------------------------------------------------------
+# Each patch applies to the patched copy of the sources and must fail the
+# bench.
+[[fault]]
+patch = "eco/link_replay/faults/replay_no_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/link_replay/faults/write_before_read.patch"
+fails = "bench"
