@@ -410,3 +410,33 @@ it means for integration is listed below.
 ``build/eco/held_peak/tile/views`` and ``build/eco/held_peak/cluster/views``,
 and ``make eco-integration-tables`` writes the tables of these notes for them
 to ``doc/integration_tables_1.1.txt``.
+
+11 Ordered link replays
+=======================
+
+The current cluster keeps release 1.1's tile and lays out its top again, so
+that the link accesses that ``rst_n`` cut land before any handler after the
+reset (specification, section 5.3; interface, section 5.3). What it means
+for integration is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Change from release 1.1
+   * - Abstract (LEF)
+     - None. The cluster's LEF equals release 1.1's byte for byte.
+   * - Register port
+     - After ``rst_n`` the first access waits until the link's repeated
+       accesses are answered, up to about 20 ``clk`` cycles more.
+   * - Liberty, netlist, SPEF and GDS of the cluster
+     - New: the top is a new layout (run C28) over release 1.1's tile.
+   * - Tile views
+     - None. The tile is release 1.1's (run E4).
+   * - Scan
+     - The top's two core-clock chains hold 4,153 flops each (4,151 and
+       4,152 before); the register-clock chain keeps 91.
+
+``make replay`` writes the cluster's views to
+``build/eco/link_replay/cluster/views``.
