@@ -21,7 +21,7 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
        u_link.push(link_header(LINK_READ, tile, first, count));
        for (int i = 0; i < count; i++) begin
          u_link.expect_word('x, 1);
-@@ -2792,7 +2798,402 @@
+@@ -2792,7 +2798,763 @@
      endtask
  
      // =========================================================================
@@ -420,12 +420,373 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +    endtask
 +
 +    // =========================================================================
-+    // Run reset_link: rst_n at each word of each link packet (L4), and write
-+    // bursts cut against messages for their vertex
++    // fabric_rst_n or a second rst_n against the repeated accesses of a link
++    // burst cut by rst_n
++    // =========================================================================
++
++    // Bounds from the last release. A register access waits up to 10 cycles
++    // for the core to leave reset and up to 23 more for the replay count,
++    // about 3 register cycles, and then takes about ten, so 40 register
++    // cycles leave three times that. The link leaves reset within 10 cycles
++    // and then waits for at most four replies in flight.
++    localparam int ACCESS_BOUND = 40;
++    localparam int PACKET_BOUND = 60;
++    localparam int LATE_OFFER   = 3;
++
++    function void replay_words(int index, output logic [63:0] old_words [$], output logic [63:0] new_words [$]);
++      old_words.delete();
++      new_words.delete();
++      for (int i = 0; i < 4; i++) begin
++        old_words.push_back({32'(index), 32'h0c0c_0000 + 32'(16 * index + i)});
++        new_words.push_back({~32'(index), 32'h7d7d_0000 + 32'(16 * index + i)});
++      end
++    endfunction
++
++    // Offer a burst of four vertices and return gap cycles after the given
++    // number of its words have been taken
++    task cut_burst(int tile, int first, bit read, logic [63:0] old_words [$], logic [63:0] new_words [$], int words,
++                   int gap);
++      longint start, taken;
++      taken = u_link.words_in;
++      u_link.push(link_header(read ? LINK_READ : LINK_WRITE, tile, first, 4));
++      if (read) foreach (old_words[i]) u_link.expect_word(old_words[i]);
++      else foreach (new_words[i]) u_link.push(new_words[i]);
++      start = cycle;
++      while (u_link.words_in < taken + words && cycle - start < 100) cycles(1);
++      cycles(gap);
++      #(period_ns * 0.2);
++    endtask
++
++    task timed_access(bit write, logic [15:0] address, logic [31:0] data, int timeout, output logic [31:0] read_data,
++                      output bit ok);
++      claim_port();
++      u_reg.access(write, address, data, read_data, ok, timeout);
++      port_busy = 0;
++      if (ok && write) model.register_write(address, data);
++    endtask
++
++    // -------------------------------------------------------------------------
++    // fabric_rst_n from just before rst_n ends to after the repeated writes
++    // -------------------------------------------------------------------------
++
++    // One case: rst_n cuts a write burst of four vertices, either just after
++    // its last word was taken or while it is offered, and fabric_rst_n is
++    // asserted offset cycles after rst_n is released. A read of ID requested
++    // at rst_n and a CONTROL write after it must be acknowledged in time, and
++    // a read burst of the vertices offered at the last release must be taken
++    // in time. Without fabric_rst_n the burst completes. With it, each vertex
++    // holds the old or the written state, a vertex whose word was abandoned
++    // holds the old one, and at least as many hold the written one as the
++    // bank counters show writes after rst_n.
++    task fabric_replay_case(int tile, int first, bit whole, int offset, bit fabric, int index, output int issued,
++                            output int written, output int abandoned, output real access_wait,
++                            output longint packet_wait, output bit acknowledged);
++      logic [63:0] old_words [$];
++      logic [63:0] new_words [$];
++      logic [63:0] states [$];
++      logic [31:0] id, ignored;
++      longint      header_from, released_at, vs0, vs1;
++      real         core_release_ns, fabric_release_ns;
++      bit          ok;
++      string       when;
++
++      replay_words(index, old_words, new_words);
++      link_write(tile, first, old_words);
++      wait_link_idle();
++      u_link.captured.delete();
++      u_link.captured_at.delete();
++      if (whole) cut_burst(tile, first, 0, old_words, new_words, 5, 0);
++      else off_edge();
++      fabric_release_ns = 0.0;
++      abandoned         = 0;
++      issued            = 0;
++      written           = 0;
++      access_wait       = 0.0;
++      packet_wait       = 0;
++
++      fork
++        timed_access(0, REG_ID, 0, ACCESS_BOUND + 10, id, acknowledged);
++        begin
++          assert_core();
++          if (!whole) begin
++            #(LATE_OFFER * period_ns);
++            u_link.push(link_header(LINK_WRITE, tile, first, 4));
++            foreach (new_words[i]) u_link.push(new_words[i]);
++            #((16 - LATE_OFFER) * period_ns);
++          end else begin
++            #(16 * period_ns);
++          end
++          release_core();
++          core_release_ns = $realtime;
++        end
++        begin
++          if (fabric) begin
++            #((16 + offset) * period_ns);
++            // a word offered with ready high is taken all the same
++            abandoned = u_link.in_queue.size() - (u_link.transferring ? 1 : 0);
++            assert_fabric();
++            u_ring.pause = 1;
++            #(16 * period_ns);
++            fabric_rst_n         = 1;
++            neighbour_rst_n      = 1;
++            fabric_release_ns    = $realtime;
++            measure_credits      = 1;
++            u_link.ready_percent = 100;
++          end else begin
++            #(16 * period_ns);
++          end
++
++          // next packet
++          released_at = u_link.cycle;
++          header_from = u_link.words_in;
++          u_link.push(link_header(LINK_READ, tile, first, 4));
++          for (int i = 0; i < 4; i++) u_link.expect_word('x, 1);
++          cycles(2);
++          link_check = 1;
++        end
++      join
++      when = $sformatf("%s, tile %0d vertices %0d to %0d, burst cut %s", fabric
++                       ? $sformatf("fabric_rst_n %0d cycles after rst_n ends", offset) : "rst_n alone", tile, first,
++                       (first + 3) % 512, whole ? "after its last word" : "while offered");
++
++      // register accesses
++      if (fabric_release_ns > core_release_ns) core_release_ns = fabric_release_ns;
++      if (!acknowledged) begin
++        fail($sformatf("%s: the read of ID was not acknowledged within %0d register cycles", when, ACCESS_BOUND));
++        return;
++      end
++      access_wait = (u_reg.ack_time - core_release_ns) / reg_period_ns;
++      if (access_wait > ACCESS_BOUND)
++        fail($sformatf("%s: the read of ID was acknowledged %0.1f register cycles after the last release, over %0d",
++                       when, access_wait, ACCESS_BOUND));
++      if (id[4:0] !== cluster_id) fail($sformatf("%s: ID reads %08h", when, id));
++      timed_access(1, tile_address(tile, TILE_CONTROL), 1, ACCESS_BOUND, ignored, ok);
++      if (!ok) begin
++        fail($sformatf("%s: the CONTROL write was not acknowledged within %0d register cycles", when, ACCESS_BOUND));
++        acknowledged = 0;
++        return;
++      end
++
++      // next packet
++      while (u_link.words_in == header_from && u_link.cycle - released_at < 1000) cycles(1);
++      packet_wait = u_link.words_in == header_from ? 1000 : u_link.last_in_cycle - released_at;
++      if (packet_wait > PACKET_BOUND)
++        fail($sformatf("%s: the link took the next header %0d cycles after the last release, over %0d", when,
++                       packet_wait, PACKET_BOUND));
++      wait_link_idle(2000);
++      states = u_link.captured;
++
++      // bank accesses after rst_n, four of them the reads
++      snapshot(tile);
++      read_tile(tile, TILE_VS0_ACCESSES, vs0);
++      read_tile(tile, TILE_VS1_ACCESSES, vs1);
++      issued = int'(vs0 + vs1) - 4;
++
++      if (states.size() != 4) begin
++        fail($sformatf("%s: %0d of 4 states read back", when, states.size()));
++        return;
++      end
++      foreach (states[i]) begin
++        if (states[i] === new_words[i] && i >= 4 - abandoned)
++          fail($sformatf("%s: vertex %0d holds the written state %016h, but its word was abandoned", when,
++                         (first + i) % 512, states[i]));
++        else if (states[i] === new_words[i]) written++;
++        else if (!fabric || states[i] !== old_words[i])
++          fail($sformatf("%s: vertex %0d holds %016h, old %016h, written %016h", when, (first + i) % 512, states[i],
++                         old_words[i], new_words[i]));
++        model.tiles[tile].state[(first + i) % 512] = states[i];
++      end
++      if (issued < 0 || issued > 4)
++        fail($sformatf("%s: %0d bank accesses for four reads and four writes at most", when, vs0 + vs1));
++      else if (written < issued)
++        fail($sformatf("%s: %0d writes reached the bank after rst_n, but %0d vertices hold the written state", when,
++                       issued, written));
++      note($sformatf("%s: %0d words abandoned, %0d writes after rst_n, %0d vertices written, %s",
++                     when, abandoned, issued, written,
++                     $sformatf("ID after %0.1f register cycles, header after %0d cycles", access_wait, packet_wait)));
++    endtask
++
++    // a burst taken whole, then one offered during rst_n, each over 24 offsets
++    task fabric_replay_checks();
++      int     issued, written, abandoned, reference, cases, unrepeated, partial, repeated, cut_packets, old_left;
++      real    access_wait, most_access;
++      longint packet_wait, most_packet;
++      bit     acknowledged;
++
++      cases        = 0;
++      unrepeated   = 0;
++      partial      = 0;
++      repeated     = 0;
++      cut_packets  = 0;
++      old_left     = 0;
++      most_access  = 0.0;
++      most_packet  = 0;
++      acknowledged = 1;
++      for (int whole = 1; whole >= 0 && acknowledged; whole--) begin
++        fabric_replay_case(1, 500, whole, 0, 0, 100 + whole, reference, written, abandoned, access_wait, packet_wait,
++                           acknowledged);
++        if (whole && reference != 4)
++          fail($sformatf("fabric_rst_n and replay: rst_n alone repeated %0d of the 4 writes", reference));
++        for (int offset = -3; offset <= 20 && acknowledged; offset++) begin
++          fabric_replay_case(1, 500, whole, offset, 1, cases + 1, issued, written, abandoned, access_wait,
++                             packet_wait, acknowledged);
++          cases++;
++          if (whole) begin
++            if (issued == 0) unrepeated++;
++            else if (issued < reference) partial++;
++            else repeated++;
++          end
++          if (abandoned > 0) cut_packets++;
++          if (written < 4) old_left++;
++          if (access_wait > most_access) most_access = access_wait;
++          if (packet_wait > most_packet) most_packet = packet_wait;
++        end
++      end
++      $display({$sformatf("FABRIC_REPLAY %0d cases: %0d, %0d and %0d with none, part and all of the ", cases,
++                          unrepeated, partial, repeated),
++                $sformatf("repeated writes issued, %0d with the packet abandoned part way, ", cut_packets),
++                $sformatf("%0d with vertices left old; ID within %0.1f register cycles ", old_left, most_access),
++                $sformatf("and the next header within %0d cycles of the last release", most_packet)});
++      if (partial == 0) fail("fabric_rst_n and replay: no case cut the repeated writes part way");
++      if (unrepeated == 0 || repeated == 0)
++        fail("fabric_rst_n and replay: the cases did not reach from before the repeated writes to after them");
++      if (cut_packets == 0 || old_left == 0)
++        fail("fabric_rst_n and replay: no case abandoned a packet part way or left a vertex old");
++    endtask
++
++    // -------------------------------------------------------------------------
++    // A second rst_n while the repeated accesses are issued
++    // -------------------------------------------------------------------------
++
++    // One case: rst_n cuts a write or read burst of four vertices, and a
++    // second rst_n is asserted offset cycles after the first is released. A
++    // SNAPSHOT write requested at the last rst_n must be acknowledged in
++    // time. It waits for the repeated accesses, so its bank counters give
++    // those issued after the last rst_n, which are the ones still unanswered
++    // when it came, a later SNAPSHOT write must find no more, and CYCLES
++    // gives the wait. Reads must return the old states and the vertices must
++    // end with the written ones.
++    task second_reset_case(int tile, int first, bit read, int offset, bit second, int index, output int issued,
++                           output longint waited, output real access_wait, output bit acknowledged);
++      logic [63:0] old_words [$];
++      logic [63:0] new_words [$];
++      logic [63:0] states [$];
++      logic [31:0] ignored;
++      longint      vs0, vs1;
++      real         release_ns;
++      string       when;
++
++      replay_words(index, old_words, new_words);
++      link_write(tile, first, old_words);
++      wait_link_idle();
++      cut_burst(tile, first, read, old_words, new_words, read ? 1 : 5, read ? 1 : 0);
++      issued      = 0;
++      waited      = 0;
++      access_wait = 0.0;
++      assert_core();
++      #(16 * period_ns);
++      release_core();
++      if (second) #(offset * period_ns);
++      fork
++        timed_access(1, tile_address(tile, TILE_SNAPSHOT), 1, ACCESS_BOUND + 10, ignored, acknowledged);
++        begin
++          if (second) begin
++            assert_core();
++            #(16 * period_ns);
++            release_core();
++          end
++          release_ns = $realtime;
++        end
++      join
++      when = $sformatf("%s, %s of tile %0d vertices %0d to %0d", second
++                       ? $sformatf("second rst_n %0d cycles after the first", offset) : "rst_n alone",
++                       read ? "read" : "write", tile, first, (first + 3) % 512);
++
++      if (!acknowledged) begin
++        fail($sformatf("%s: the SNAPSHOT write was not acknowledged within %0d register cycles", when, ACCESS_BOUND));
++        return;
++      end
++      access_wait = (u_reg.ack_time - release_ns) / reg_period_ns;
++      if (access_wait > ACCESS_BOUND)
++        fail($sformatf("%s: the SNAPSHOT write was acknowledged %0.1f register cycles after the release, over %0d",
++                       when, access_wait, ACCESS_BOUND));
++      read_tile(tile, TILE_CYCLES, waited);
++      read_tile(tile, TILE_VS0_ACCESSES, vs0);
++      read_tile(tile, TILE_VS1_ACCESSES, vs1);
++      issued = int'(vs0 + vs1);
++      if (issued > 4) fail($sformatf("%s: %0d bank accesses after the last rst_n for four accesses", when, issued));
++
++      // nothing repeated after the SNAPSHOT write
++      wait_link_idle(2000);
++      snapshot(tile);
++      read_tile(tile, TILE_VS0_ACCESSES, vs0);
++      read_tile(tile, TILE_VS1_ACCESSES, vs1);
++      if (vs0 + vs1 != issued)
++        fail($sformatf("%s: %0d bank accesses after the last rst_n, %0d of them after the SNAPSHOT write", when,
++                       vs0 + vs1, vs0 + vs1 - issued));
++
++      if (!read) begin
++        capture_vertices(tile, first, 4, states);
++        foreach (new_words[i]) begin
++          if (states.size() != 4 || states[i] !== new_words[i])
++            fail($sformatf("%s: vertex %0d ends %016h, written %016h", when, (first + i) % 512,
++                           states.size() == 4 ? states[i] : 64'bx, new_words[i]));
++          model.tiles[tile].link_write((first + i) % 512, new_words[i]);
++        end
++      end
++      note($sformatf("%s: %0d accesses after the last rst_n, SNAPSHOT at %0d cycles after %0.1f register cycles", when,
++                     issued, waited, access_wait));
++    endtask
++
++    // a write and a read burst, each over 21 offsets
++    task second_reset_checks();
++      int     issued, reference, cases, hit, partial, late;
++      longint waited, fewest, most;
++      real    access_wait, most_access;
++      bit     acknowledged;
++
++      cases        = 0;
++      hit          = 0;
++      partial      = 0;
++      late         = 0;
++      most_access  = 0.0;
++      fewest       = 1000;
++      most         = 0;
++      acknowledged = 1;
++      for (int read = 0; read < 2 && acknowledged; read++) begin
++        second_reset_case(7, 420 + 8 * read, read, 0, 0, 60 + cases, reference, waited, access_wait, acknowledged);
++        if (reference != 4)
++          fail($sformatf("second rst_n: rst_n alone repeated %0d of the 4 %ss", reference, read ? "read" : "write"));
++        for (int offset = 0; offset <= 20 && acknowledged; offset++) begin
++          second_reset_case(7, 420 + 8 * read, read, offset, 1, 61 + cases, issued, waited, access_wait, acknowledged);
++          cases++;
++          if (issued == 0) late++;
++          else begin
++            hit++;
++            if (issued < reference) partial++;
++            if (waited < fewest) fewest = waited;
++            if (waited > most) most = waited;
++          end
++          if (access_wait > most_access) most_access = access_wait;
++        end
++      end
++      $display({$sformatf("SECOND_RESET %0d cases: %0d with accesses unanswered at the second rst_n, ", cases, hit),
++                $sformatf("%0d of them with part answered between the resets, %0d after every reply; ", partial, late),
++                $sformatf("SNAPSHOT at %0d to %0d cycles where unanswered, acknowledged within %0.1f register cycles",
++                          fewest, most, most_access)});
++      if (hit == 0) fail("second rst_n: no case found accesses unanswered at the second reset");
++      if (partial == 0) fail("second rst_n: no case came while the repeated accesses were being answered");
++      if (late == 0) fail("second rst_n: no case came after every repeated access was answered");
++    endtask
++
++    // =========================================================================
++    // Run reset_link: rst_n at each word of each link packet (L4), write
++    // bursts cut against messages for their vertex, and fabric_rst_n or a
++    // second rst_n against the repeated accesses
      // =========================================================================
  
      task test_reset_link();
-@@ -2846,6 +3247,9 @@
+@@ -2846,6 +3608,9 @@
          end
        end
  
@@ -435,6 +796,16 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
        // a read burst cut while its data leaves
        for (int k = 0; k < 4; k++) begin
          longint out_before;
+@@ -2858,6 +3623,9 @@
+         release_core();
+         wait_link_idle();
+       end
++
++      fabric_replay_checks();
++      second_reset_checks();
+       function_check("after core resets within link packets", 0);
+     endtask
+ 
 diff -ruN a/tb/gpc_link_agent.sv b/tb/gpc_link_agent.sv
 --- a/tb/gpc_link_agent.sv
 +++ b/tb/gpc_link_agent.sv
