@@ -21,7 +21,7 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
        u_link.push(link_header(LINK_READ, tile, first, count));
        for (int i = 0; i < count; i++) begin
          u_link.expect_word('x, 1);
-@@ -2792,7 +2798,763 @@
+@@ -2792,7 +2798,955 @@
      endtask
  
      // =========================================================================
@@ -655,6 +655,198 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
 +    endtask
 +
 +    // -------------------------------------------------------------------------
++    // fabric_rst_n against the repeated writes, link quiet afterwards
++    // -------------------------------------------------------------------------
++
++    // Bound in register cycles, from the last release for an access held
++    // across the resets and from the request for the others. An access takes
++    // about ten. One held across the resets also waits up to 10 cycles for
++    // the core to leave reset and up to 23 for the replay count, about 3
++    // register cycles more. The count needs no new link reply, because
++    // fabric_rst_n empties the replay buffer and leaves only the replies
++    // already in flight, so 20 register cycles are half as much again as the
++    // longest wait.
++    localparam int QUIET_BOUND = 20;
++
++    // One case: rst_n cuts a write burst of four vertices just after its last
++    // word was taken, and fabric_rst_n is asserted offset cycles after rst_n
++    // is released. Nothing is offered on net_in until a SNAPSHOT write to the
++    // tile requested at rst_n, a read of ID and a CONTROL write have been
++    // acknowledged in time, so no new reply can help the replay count down.
++    // The SNAPSHOT write waits for the repeated writes, so its bank counters
++    // give those that reached the bank and CYCLES gives the wait, and a later
++    // SNAPSHOT write must find no more. The vertices are then read back.
++    task quiet_replay_case(int tile, int first, int offset, bit fabric, int index, output int issued,
++                           output longint waited, output int written, output real held_wait, output real access_wait,
++                           output bit acknowledged);
++      logic [63:0] old_words [$];
++      logic [63:0] new_words [$];
++      logic [63:0] states [$];
++      logic [31:0] id, ignored;
++      longint      taken, vs0, vs1;
++      real         release_ns;
++      bit          ok;
++      string       when;
++
++      replay_words(index, old_words, new_words);
++      link_write(tile, first, old_words);
++      wait_link_idle();
++      cut_burst(tile, first, 0, old_words, new_words, 5, 0);
++      taken       = u_link.words_in;
++      issued      = 0;
++      waited      = 0;
++      written     = 0;
++      held_wait   = 0.0;
++      access_wait = 0.0;
++
++      fork
++        timed_access(1, tile_address(tile, TILE_SNAPSHOT), 1, QUIET_BOUND + 10, ignored, acknowledged);
++        begin
++          assert_core();
++          #(16 * period_ns);
++          release_core();
++          release_ns = $realtime;
++          if (fabric) begin
++            #(offset * period_ns);
++            assert_fabric();
++            u_ring.pause = 1;
++            #(16 * period_ns);
++            fabric_rst_n         = 1;
++            neighbour_rst_n      = 1;
++            release_ns           = $realtime;
++            measure_credits      = 1;
++            u_link.ready_percent = 100;
++          end
++          cycles(2);
++          link_check = 1;
++        end
++      join
++      when = $sformatf("quiet link, %s, tile %0d vertices %0d to %0d", fabric
++                       ? $sformatf("fabric_rst_n %0d cycles after rst_n ends", offset) : "rst_n alone", tile, first,
++                       (first + 3) % 512);
++
++      // register accesses with net_in quiet
++      if (!acknowledged) begin
++        fail($sformatf("%s: the SNAPSHOT write was not acknowledged within %0d register cycles of the last release",
++                       when, QUIET_BOUND));
++        return;
++      end
++      held_wait = (u_reg.ack_time - release_ns) / reg_period_ns;
++      if (held_wait > QUIET_BOUND)
++        fail($sformatf("%s: the SNAPSHOT write was acknowledged %0.1f register cycles after the last release, over %0d",
++                       when, held_wait, QUIET_BOUND));
++
++      timed_access(0, REG_ID, 0, QUIET_BOUND, id, ok);
++      if (!ok) begin
++        fail($sformatf("%s: the read of ID was not acknowledged within %0d register cycles", when, QUIET_BOUND));
++        acknowledged = 0;
++        return;
++      end
++      if (id[4:0] !== cluster_id) fail($sformatf("%s: ID reads %08h", when, id));
++      access_wait = (u_reg.ack_time - u_reg.req_time) / reg_period_ns;
++
++      timed_access(1, tile_address(tile, TILE_CONTROL), 1, QUIET_BOUND, ignored, ok);
++      if (!ok) begin
++        fail($sformatf("%s: the CONTROL write was not acknowledged within %0d register cycles", when, QUIET_BOUND));
++        acknowledged = 0;
++        return;
++      end
++      if ((u_reg.ack_time - u_reg.req_time) / reg_period_ns > access_wait)
++        access_wait = (u_reg.ack_time - u_reg.req_time) / reg_period_ns;
++      if (u_link.words_in != taken || !u_link.idle())
++        fail($sformatf("%s: bench fault, the link was not quiet during the register accesses", when));
++
++      // link traffic again
++      read_tile(tile, TILE_CYCLES, waited);
++      read_tile(tile, TILE_VS0_ACCESSES, vs0);
++      read_tile(tile, TILE_VS1_ACCESSES, vs1);
++      issued = int'(vs0 + vs1);
++      u_link.captured.delete();
++      u_link.captured_at.delete();
++      u_link.push(link_header(LINK_READ, tile, first, 4));
++      for (int i = 0; i < 4; i++) u_link.expect_word('x, 1);
++      wait_link_idle(2000);
++      states = u_link.captured;
++
++      // nothing repeated after the held SNAPSHOT write, four reads since
++      snapshot(tile);
++      read_tile(tile, TILE_VS0_ACCESSES, vs0);
++      read_tile(tile, TILE_VS1_ACCESSES, vs1);
++      if (vs0 + vs1 != issued + 4)
++        fail($sformatf("%s: %0d bank accesses after rst_n, %0d of them after the SNAPSHOT write, for 4 reads", when,
++                       vs0 + vs1, vs0 + vs1 - issued));
++
++      // old or written, and old only after the written ones
++      if (states.size() != 4) begin
++        fail($sformatf("%s: %0d of 4 states read back", when, states.size()));
++        return;
++      end
++      foreach (states[i]) begin
++        if (states[i] === new_words[i]) begin
++          written++;
++          if (written != i + 1)
++            fail($sformatf("%s: vertex %0d holds the written state after an old one", when, (first + i) % 512));
++        end else if (!fabric || states[i] !== old_words[i]) begin
++          fail($sformatf("%s: vertex %0d holds %016h, old %016h, written %016h", when, (first + i) % 512, states[i],
++                         old_words[i], new_words[i]));
++        end
++        model.tiles[tile].state[(first + i) % 512] = states[i];
++      end
++      if (issued > 4) fail($sformatf("%s: %0d bank accesses after rst_n for four writes", when, issued));
++      else if (written < issued)
++        fail($sformatf("%s: %0d writes reached the bank after rst_n, but %0d vertices hold the written state", when,
++                       issued, written));
++      note($sformatf("%s: %0d writes after rst_n, %0d vertices written, SNAPSHOT at %0d cycles after %0.1f %s",
++                     when, issued, written, waited, held_wait,
++                     $sformatf("register cycles, ID and CONTROL within %0.1f", access_wait)));
++    endtask
++
++    // rst_n alone, then fabric_rst_n from just before the first repeated
++    // write reaches the bank to after the last one has
++    task quiet_replay_checks();
++      int     offsets [6];
++      int     issued, written, reference, cases, outstanding, partial, whole;
++      longint waited, quiet_cycles;
++      real    held_wait, access_wait, most_held, most_access;
++      bit     acknowledged;
++
++      quiet_replay_case(0, 488, 0, 0, 130, reference, quiet_cycles, written, held_wait, access_wait, acknowledged);
++      if (acknowledged && reference != 4)
++        fail($sformatf("quiet link: rst_n alone repeated %0d of the 4 writes", reference));
++      offsets     = '{4, 5, 6, 7, 9, 11};
++      cases       = 0;
++      outstanding = 0;
++      partial     = 0;
++      whole       = 0;
++      most_held   = held_wait;
++      most_access = access_wait;
++      foreach (offsets[i]) begin
++        if (!acknowledged) break;
++        quiet_replay_case(0, 488, offsets[i], 1, 131 + i, issued, waited, written, held_wait, access_wait,
++                          acknowledged);
++        if (!acknowledged) break;
++        cases++;
++
++        // The repeated writes were outstanding if fewer reached the bank, or
++        // the SNAPSHOT write was performed sooner, than after rst_n alone.
++        if (issued < reference || waited < quiet_cycles) outstanding++;
++        if (issued > 0 && issued < reference) partial++;
++        if (issued == reference) whole++;
++        if (held_wait > most_held) most_held = held_wait;
++        if (access_wait > most_access) most_access = access_wait;
++      end
++      $display({$sformatf("QUIET_REPLAY %0d cases: %0d with repeated writes outstanding at fabric_rst_n, ", cases,
++                          outstanding),
++                $sformatf("%0d of them cut part way, and %0d with every repeated write issued; ", partial, whole),
++                $sformatf("SNAPSHOT at %0d cycles after rst_n alone and within %0.1f register cycles of the last ",
++                          quiet_cycles, most_held),
++                $sformatf("release, ID and CONTROL within %0.1f of their requests", most_access)});
++      if (!acknowledged) return;
++      if (partial == 0) fail("quiet link: no case cut the repeated writes part way");
++      if (whole == 0) fail("quiet link: no case came after the last repeated write was issued");
++    endtask
++
++    // -------------------------------------------------------------------------
 +    // A second rst_n while the repeated accesses are issued
 +    // -------------------------------------------------------------------------
 +
@@ -786,7 +978,7 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
      // =========================================================================
  
      task test_reset_link();
-@@ -2846,6 +3608,9 @@
+@@ -2846,6 +3800,9 @@
          end
        end
  
@@ -796,12 +988,13 @@ diff -ruN a/tb/gpc_cluster_tb.sv b/tb/gpc_cluster_tb.sv
        // a read burst cut while its data leaves
        for (int k = 0; k < 4; k++) begin
          longint out_before;
-@@ -2858,6 +3623,9 @@
+@@ -2858,6 +3815,10 @@
          release_core();
          wait_link_idle();
        end
 +
 +      fabric_replay_checks();
++      quiet_replay_checks();
 +      second_reset_checks();
        function_check("after core resets within link packets", 0);
      endtask
