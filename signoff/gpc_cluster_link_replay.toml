@@ -201,3 +201,7 @@ fails = "bench"
 [[fault]]
 patch = "eco/link_replay/faults/write_before_read.patch"
 fails = "bench"
+
+[[fault]]
+patch = "eco/link_replay/faults/replay_count_kept.patch"
+fails = "bench"
