@@ -47,7 +47,7 @@ REPLAY_CLUSTER_VARS = $(REPLAY_TILE_VIEWS) CLUSTER_DIR=$(REPLAY_CLUSTER_DIR) \
 REPLAY_CLUSTER_STAGES := synth floorplan place cts route eco final views check
 
 .PHONY: $(REPLAY_CLUSTER_STAGES:%=replay-cluster-%)
-$(REPLAY_CLUSTER_STAGES:%=replay-cluster-%): replay-cluster-%: $(REPLAY_SRC)/.patched eco-tile-views
+$(REPLAY_CLUSTER_STAGES:%=replay-cluster-%): replay-cluster-%: $(REPLAY_SRC)/.patched tile-views eco-tile-views
 	@$(MAKE) --no-print-directory cluster-$* $(REPLAY_CLUSTER_VARS)
 
 # ------------------------------------------------------------------------------
