@@ -347,7 +347,8 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
        return, and the register block starts no access while any is left.
        Dispatch needs a ``CONTROL`` write after ``rst_n``, so no handler reads
        a vertex before its repeated write lands (sections 3.3 and 5.3).
-     - ``reset_link`` replay cases (fail on release 1.1); run C28
+     - ``reset_link`` replay and second-reset cases (fail on release 1.1);
+       planted fault ``replay_no_wait``; run C28
    * - C2
      - A read of a vertex and then a write of it are both outstanding when
        ``rst_n`` cuts the read's reply after the write has landed. The read
@@ -355,15 +356,18 @@ cluster: interface*. Testbench runs are named by their ``+test`` argument.
      - High
      - A write is not issued while an earlier read of its vertex is
        unanswered (section 3.3; interface, section 8).
-     - ``reset_link`` read-then-write cases (fail on release 1.1)
+     - ``reset_link`` read-then-write cases (fail on release 1.1); planted
+       fault ``write_before_read``
    * - C3
      - ``fabric_rst_n`` abandons a packet whose read waits on an owned
        vertex, and ``rst_n`` follows. The plan did not say whether the
        abandoned access is issued again after the core reset.
      - Medium
-     - None in the design: the fabric reset empties the replay buffer. The
-       specification now says so (sections 3.3 and 5.1).
-     - ``reset_all`` and ``reset_random``
+     - None in the design: the fabric reset empties the replay buffer and
+       cuts the replay count to the replies in flight. The specification
+       now says so (sections 3.3 and 5.1).
+     - ``reset_link`` fabric-reset and quiet-link cases; planted fault
+       ``replay_count_kept``
    * - C4
      - Section 5.1 named one count of outstanding accesses, while section 3.3
        described a second, so the wait after ``rst_n`` could read as lasting
