@@ -409,7 +409,8 @@ handshake holds stable, performs the access on a cluster register or as a
 ``cfg`` access to a tile, and keeps the result in a register. Its completion
 crosses back through three flops and raises ``reg_ack``, with ``reg_rdata``
 taken from that register. A broadcast write goes to all eight tiles and
-completes when all of them have answered.
+completes when all of them have answered. The core side starts no access
+while the link's replay count is not zero (sections 3.3 and 5.3).
 
 The data of the crossing is stable for at least two periods of the receiving
 clock before the synchronized request or completion is seen. These paths are
