@@ -68,6 +68,29 @@ gpc_cluster_held_peak,setup_slack_ns,0.029747
 gpc_cluster_held_peak,synth_cells,19311
 gpc_cluster_held_peak,timed_endpoints,46342
 gpc_cluster_held_peak,wire_length_um,780617
+gpc_cluster_link_replay,bench_accept_rate,1
+gpc_cluster_link_replay,bench_busy1_end_ns,13656.8
+gpc_cluster_link_replay,bench_busy1_start_ns,11667.1
+gpc_cluster_link_replay,bench_cycles,39754
+gpc_cluster_link_replay,bench_idle_end_ns,8288.3
+gpc_cluster_link_replay,bench_idle_start_ns,7196.8
+gpc_cluster_link_replay,bench_ipc_busy,0.9978
+gpc_cluster_link_replay,bench_ipc_two_ready,0.4003
+gpc_cluster_link_replay,bench_peak_end_ns,26036.8
+gpc_cluster_link_replay,bench_peak_start_ns,20936.8
+gpc_cluster_link_replay,cell_area_um2,5796.05
+gpc_cluster_link_replay,core_area_um2,49315.4
+gpc_cluster_link_replay,die_area_um2,137296
+gpc_cluster_link_replay,excepted_endpoints,730
+gpc_cluster_link_replay,exceptions,12
+gpc_cluster_link_replay,hold_slack_ns,0.003823
+gpc_cluster_link_replay,max_delays_ns,0.909
+gpc_cluster_link_replay,period_ns,0.909
+gpc_cluster_link_replay,power_mw,171.544
+gpc_cluster_link_replay,setup_slack_ns,0.042026
+gpc_cluster_link_replay,synth_cells,19513
+gpc_cluster_link_replay,timed_endpoints,46356
+gpc_cluster_link_replay,wire_length_um,788424
 gpc_tile,bench_accept_rate,1
 gpc_tile,bench_busy1_end_ns,13656.8
 gpc_tile,bench_busy1_start_ns,11667.1
