@@ -1392,3 +1392,87 @@ sources that were committed later in the stated commit.
      - --
      - 6,556
      - runs/signoff/tile_GS6_grade_release_trial.txt
+   * - C27
+     - 3dc7dca
+     - cluster top with ordered link replays over release 1.1's ECO tile (E4), ECO tile views at every stage
+     - final; project checks fail on skew (169 / 156 / 148 ps), sign-off slack on port hold (-4.6 ps at FF)
+     - +30.0
+     - 0
+     - +5.3
+     - not read
+     - 0
+     - 31,112
+     - 5,725
+     - runs/link_replay.rst
+   * - C28
+     - 8c0bde9
+     - C27's sources, layout stages reading release 1.0's tile views
+     - final
+     - +37.4
+     - 0
+     - +6.3
+     - 36 tracks
+     - 0
+     - 31,819
+     - 5,794
+     - runs/link_replay.rst
+   * - S29
+     - 8c0bde9
+     - C28, ``signoff run`` of gpc_cluster_link_replay
+     - SIGNOFF FAIL on levels (no run of the ECO tile in the build) and record (no row yet); 29 checks pass
+     - +42.0
+     - 0
+     - +3.8
+     - --
+     - 0 (deck)
+     - --
+     - 5,796
+     - runs/signoff/cluster_S29_link_replay.txt
+   * - S30
+     - 8c0bde9
+     - T10, gpc_tile and the other configurations, started by a dry run of ``make signoff`` beside S29 by mistake
+     - gpc_tile SIGNOFF PASS; the others stopped or failed on files not built
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`link_replay`
+   * - K7
+     - 8c0bde9
+     - project checks on C28 with E4, ``make replay-checks``
+     - every check passes, 12 clock-slew figures
+     - +13.9 (flat)
+     - 0
+     - +7.3 (flat)
+     - --
+     - --
+     - --
+     - --
+     - runs/signoff/checks_K7_link_replay.txt
+   * - S31
+     - a7990ab
+     - release 1.1's ECO tile E4 rebuilt in the work build, ``signoff run`` of gpc_tile_held_peak
+     - SIGNOFF PASS, faults 10 of 10, record 24 of 24, 8.02 mW
+     - +6.4
+     - 0
+     - +8.0
+     - --
+     - 0 (deck)
+     - --
+     - 6,518
+     - runs/signoff/tile_S31_held_peak.txt
+   * - S32
+     - 877494c (bench patch of 2b85c66)
+     - C28 with E4 after S31, ``signoff run --record`` of gpc_cluster_link_replay
+     - SIGNOFF PASS, 31 checks, faults 3 of 3, record written; 171.54 mW
+     - +42.0
+     - 0
+     - +3.8
+     - --
+     - 0 (deck)
+     - --
+     - 5,796
+     - runs/signoff/cluster_S32_link_replay.txt
