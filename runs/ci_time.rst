@@ -70,6 +70,10 @@ CI6   1fcd786, on the    PASS                                 29.2 min   --     
       CI service
 CI7   843743e, clean     PASS, 48 parts                       36.9 min   --           mean 15 to
       clone here                                                                        20 (samples)
+CI8   fae8df0, on the    PASS                                 37.5 min   --           --
+      CI service
+CI9   136a9a6, clean     PASS, 55 parts                       31.5 min   6.95 h       --
+      clone here
 ===== ================== ==================================== ========== ============ ===========
 
 CI4 is the CI service's own run of commit 4cf2746 once it had landed, which
@@ -101,6 +105,21 @@ proofs, so the machine's load stood at 15 to 20 on 15 cores (sampled at
 three times during the run).
 The time is recorded here and not yet brought back to 30 minutes. The
 released layouts' comparison took 13 s.
+
+CI8 is the CI service's run of fae8df0, the last commit with the grade's
+parts alone, which passed in 2,250 s.
+
+CI9 ran ``.ci/run`` from a clean clone of 136a9a6 with an empty build folder
+and ``HOME`` under ``env -i``, with no other run of the project beside it.
+It is the first with the top with ordered link replays: its designs, flow
+through detailed routing, early and layout sign-off groups, the equivalence
+of its netlist and its bench group, with the ECO tile's views as a part of
+their own and without release 1.1's cluster merge. All 55 parts passed in
+1,885 s (1,890 s with the package step), 1.5 minutes over the aim of 30, on
+a machine whose tile flow took 95 s against CI7's 231 s, so the two runs'
+times do not compare. The longest parts were the replay top's bench group
+(1,304 s, with mutants and coverage), the tile's layout group (1,160 s) and
+the grade tile's (1,135 s).
 
 In CI1 the runner's environment had no ``FLOW_HOME``, and synthesis reads
 the kit's path from it, so the layout stopped at its first step. ``.ci/run``

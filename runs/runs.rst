@@ -1476,3 +1476,15 @@ sources that were committed later in the stated commit.
      - --
      - 5,796
      - runs/signoff/cluster_S32_link_replay.txt
+   * - CI9
+     - 136a9a6, clean clone
+     - CI with the replay top's parts, ``.ci/run`` with an empty build folder
+     - PASS, 55 parts, 1,885 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`ci_time`
