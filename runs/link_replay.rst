@@ -226,7 +226,10 @@ lines 99.8% and branches 99.5%.
 
 - No clean ``make signoff`` of this change has been run; S31 and S32 ran in
   the work build, whose released layouts were compared byte for byte with
-  release 1.1's (``make released-layouts``).
+  release 1.1's (``make released-layouts``). The clean clone of CI9 (commit
+  136a9a6) rebuilt C28 with its DEF, netlist and parasitics equal byte for
+  byte to the work build's; its GDS differs in bytes and was not compared
+  by content.
 - The tree builder was not made to build a balanced tree from the ECO
   tile's own view; the layout depends on release 1.0's view for it.
 - The bench's wrong version with the count falling at issue passes (section
