@@ -1,6 +1,6 @@
-=========================================
+===========================================
  Link accesses repeated after a core reset
-=========================================
+===========================================
 
 After ``rst_n`` the link issues again every tile access that had no reply
 (specification, section 3.3). In release 1.1 nothing kept a tile from
